@@ -1,0 +1,24 @@
+module ram_egress (
+  input  logic        wr_clk,
+  input  logic        wr_en,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  input  logic        rd_clk,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (rd_clk),
+    .wclk      (wr_clk),
+    .raddr_in  (rd_addr),
+    .waddr_in  (wr_addr),
+    .ren_in    (rd_en),
+    .wen_in    (wr_en),
+    .wdata_in  (wr_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (rd_data)
+  );
+
+endmodule
