@@ -1,0 +1,50 @@
+module pool_entry (
+  input  logic         clk,
+  input  logic         load,
+  input  logic [4:0]   load_client,
+  input  logic [511:0] load_data,
+  input  logic [7:0]   load_flags,
+  input  logic         load_uncorrectable,
+  input  logic [7:0]   load_current,
+  input  logic [7:0]   load_rest,
+  input  logic         advance,
+  output logic [64:0]  block,
+  output logic         block_last,
+  output logic         uncorrectable,
+  output logic [4:0]   client
+);
+
+  // block b is {flag, eight octets}, bit b of current and rest
+  logic [7:0][64:0] blocks;
+  logic [7:0]       current;
+  logic [7:0]       rest;
+  logic [7:0]       next_current;
+
+  assign next_current = rest & (~rest + 8'd1);
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      for (int b = 0; b < 8; b++) begin
+        blocks[b] <= {load_flags[7-b], load_data[511-64*b -: 64]};
+      end
+      client <= load_client;
+      uncorrectable <= load_uncorrectable;
+      current <= load_current;
+      rest <= load_rest;
+    end else if (advance) begin
+      current <= next_current;
+      rest <= rest & ~next_current;
+    end
+  end
+
+  // present the current block
+  always_comb begin
+    block = '0;
+    for (int b = 0; b < 8; b++) begin
+      block = block | ({65{current[b]}} & blocks[b]);
+    end
+  end
+
+  assign block_last = ~|rest;
+
+endmodule
