@@ -1,0 +1,39 @@
+source flow/settings.tcl
+source flow/libs.tcl
+set build $::env(BUILD)
+set stage_dir $build/place
+set_thread_count $threads
+read_db $stage_dir/3_2_scan_stitch.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+# electrical repair
+# scan_en and the new chain wires get their buffer trees here
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# placed timing at ss with derates and uncertainty, clocks ideal
+estimate_parasitics -placement
+set report [open $stage_dir/timing.rpt w]
+foreach command {
+  {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1}
+  {report_checks -path_delay min -group_path_count 2 -digits 1}
+  {report_wns -digits 1}
+  {report_tns -digits 1}
+  {report_worst_slack -min -digits 1}
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  {report_design_area}
+} {
+  with_output_to_variable text $command
+  puts $report "== $command\n$text"
+  puts "== $command\n$text"
+}
+close $report
+
+write_db $stage_dir/3_3_detail_place.odb
+write_def $stage_dir/3_3_detail_place.def
