@@ -123,6 +123,13 @@ early: place
 floorplan-check: place
 	openroad -python -exit flow/check_floorplan.py $(PLACE_DIR)/3_3_detail_place.def $(PLACE_DIR)/scan_chains.txt > $(LOG_DIR)/floorplan_check.log 2>&1 || (cat $(LOG_DIR)/floorplan_check.log; exit 1)
 	@tail -3 $(LOG_DIR)/floorplan_check.log
+	@# the check must fail on a copy with one macro turned by 90 degrees
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r"(fakeregfile_\w+ \+ \w+ \( -?\d+ -?\d+ \) )\w+", r"\1W", text, count=1); \
+	  open(sys.argv[2], "w").write(text)' $(PLACE_DIR)/3_3_detail_place.def $(BUILD)/floorplan_bad.def
+	@if openroad -python -exit flow/check_floorplan.py $(BUILD)/floorplan_bad.def $(PLACE_DIR)/scan_chains.txt > $(LOG_DIR)/floorplan_check_bad.log 2>&1; then \
+	  echo "floorplan check passed a macro turned by 90 degrees" >&2; exit 1; fi
+	@grep "turned to" $(LOG_DIR)/floorplan_check_bad.log
 
 # the continuous-integration run, which is also the test command
 ci test:

@@ -87,7 +87,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # scan ports
 # the chains carry no functional data, but their ports stay timed against the clock of
-# their own chain with a small budget outside; scan_clk reaches no register here
+# their own chain with a small budget outside
 source constraints/scan_chains.tcl
 foreach {chain clock} $scan_chain_clocks {
   set_input_delay -clock $clock -max 100 [get_ports "scan_in\[$chain\]"]
@@ -95,5 +95,7 @@ foreach {chain clock} $scan_chain_clocks {
   set_output_delay -clock $clock -max 100 [get_ports "scan_out\[$chain\]"]
   set_output_delay -clock $clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay -clock core_clk -max 100 [get_ports scan_clk]
-set_input_delay -clock core_clk -min 0 [get_ports scan_clk]
+
+# scan_clk is held low in the functional mode, so the clock muxes see a constant
+# on their test input and get no clock gating check against it
+set_case_analysis 0 [get_ports scan_clk]

@@ -64,6 +64,9 @@ def place_context(macros, core, settings):
             x = x0 + settings.lane_macro_x + column * settings.lane_column_pitch
             stack = count * height + (count - 1) * settings.macro_gap
             top = middle + (half + stack) / 2
+            if len(lanes) == 1:
+                # a single lane faces the middle of its slot pins
+                top = middle + stack / 2
             for row in range(count):
                 if number == len(members):
                     break
