@@ -1,12 +1,14 @@
 gfpt_demap design review
 ========================
 
-The plan was reviewed by readers who had only the requirements and the plan.
-They worked concrete cases through it step by step, recomputed its budgets and
-reported only faults that they could show with a failing case. A second reading
-of the corrected plan worked further cases through the egress and the lane. The
-table gives each finding with its disposition in the current specification and
-the testbench run or layout run that covers it.
+Each row is a fault in the plan or in the integrated design, shown by a
+failing case. The disposition is the one in the current specification, and
+the last column names the testbench run (``+test=NAME``) or the layout run
+that covers it. Runs marked "not yet made" belong to stages of the flow that
+have not been reached.
+
+Plan
+----
 
 .. list-table::
    :header-rows: 1
@@ -19,9 +21,9 @@ the testbench run or layout run that covers it.
    * - Twelve clients of a lane with aligned fills complete in 12 consecutive
        cycles, and a pool of 8 entries with 4 channels drops 4 of them
      - serious
-     - pool of 16 entries with any-free-channel scheduling (24 and 8 channels
-       with one lane)
-     - test=pool_phase
+     - any-free-channel scheduling, with 20 entries and 6 channels for the
+       built lane (16 and 4 a lane with two lanes)
+     - test=pool
    * - At +100 ppm the read side cannot skip a word, so the buffer overflows
        after about 3 ms
      - serious
@@ -31,19 +33,19 @@ the testbench run or layout run that covers it.
    * - The payload header is removed before descrambling, so every frame's
        first superblock is uncorrectable on a clean line
      - serious
-     - the whole payload area is descrambled, then the payload header and pFCS
-       are removed
-     - test=clean_frames
+     - the whole payload area is descrambled, then the payload header is
+       removed
+     - test=workload
    * - A line error leaves the descrambler as two bits 43 apart, and 493 of 536
        positions are flagged uncorrectable
      - serious
      - single and pair syndromes both corrected (536 and 493, all distinct)
-     - test=line_errors
+     - test=correct
    * - A superblock dropped at the pool still advances the client's disparity
      - serious
      - encoder per client behind the packer, so only characters that are
        written change the disparity
-     - test=pool_drop
+     - test=pooldrop
    * - A re-enabled or moved client resumes from its frozen context and emits a
        false superblock and false errors
      - serious
@@ -55,30 +57,30 @@ the testbench run or layout run that covers it.
      - serious
      - IDLE below two words, restart at 64 words, a full buffer drops and
        counts
-     - test=underrun
+     - test=delineation
    * - Leaf buffers added after a balanced tree turn the planned early macro
        offsets late
      - serious
      - macro clock pins hung one or two levels above the register leaves and
        trimmed late
-     - skew schedule report at SS and FF on the routed layout
+     - skew schedule of the sign-off run, not yet made
    * - Buffer delay halves at FF, so one planned offset misses by more than
        15 ps at one corner and macro hold fails at FF
      - serious
      - offsets planned per corner, -70 ps at SS and -35 ps at FF
-     - skew schedule report, sign-off hold at FF
+     - skew schedule and hold at FF of the sign-off run, not yet made
    * - With the write-back at SB and the macro clock 80 ps early, the write
        path has 90 ps less than the SB loop
      - serious
      - write-back bank beside the macros, written one edge later, bypass
        extended by one distance
-     - test=bypass, placed timing of the write path
+     - test=distance, write-path slack in run place-l1
    * - Four errored idle headers in one word count as one, and a reg_clk reset
        between a read and its acknowledge loses the value
      - serious
      - up to four events a lane a cycle, clear by subtracting the returned
        value only when the handshake completes with reg_clk out of reset
-     - test=counters, test=resets
+     - test=delineation, test=resets
    * - After a reset of either end, the two ends of the buffer disagree on the
        running disparity
      - serious
@@ -86,14 +88,14 @@ the testbench run or layout run that covers it.
        that matches the line
      - test=resets
    * - A packer without carry-over waits for four valid characters after
-       leading pads and reaches 14 cycles
+       leading pads and exceeds the latency budget
      - serious
      - up to three characters carried across superblocks
-     - test=pads
-   * - A mirrored lane 1 needs flipped macros
+     - test=workload
+   * - A mirrored second lane needs flipped macros
      - minor
      - R0, MX, MY and R180 allowed, never a 90 degree turn
-     - floorplan check of the placed design
+     - floorplan check of run place-l1
    * - Only 13 header offsets lie inside a word
      - minor
      - the three straddling candidates completed from stored tail bytes
@@ -101,24 +103,24 @@ the testbench run or layout run that covers it.
    * - The disparity is known four stages after the write-back, not seven
      - minor
      - figure corrected, the disparity stays outside the context
-     - test=pool_drop
+     - test=pooldrop
    * - Dropped slots had no counter
      - minor
      - one dropped-slot counter a lane
-     - test=counters
+     - test=provision
    * - The egress read inputs on the tile clocks fail hold (about 192 inputs)
      - minor
      - hold cells on those inputs
-     - sign-off hold at FF
+     - hold at FF of the sign-off run, not yet made
    * - Port registers far from the mean clock arrival break the port budgets
      - minor
      - port registers held within 30 ps of the mean arrival
-     - sign-off clock check
+     - clock check of the sign-off run, not yet made
    * - A read and a write of one context address at one edge
      - minor
      - both clock pins of a context macro on one net, so the old word is
        returned and the last-written register supplies distance 4
-     - test=bypass
+     - test=distance
    * - A Gray pointer used while the far side leaves reset can be stale
      - minor
      - used only after the far ready flag has been high for the synchronizer's
@@ -127,38 +129,40 @@ the testbench run or layout run that covers it.
    * - One wide multiplexer over the pool would cost about 15,000 cells a lane
      - minor
      - entries present one block at a time, so a channel selects among few
-       sources
-     - first synthesis cell count
+       sources. The stored superblocks still cost 520 flops an entry
+     - run synth-l1
    * - Shared flops and macro area were understated
      - minor
-     - estimates corrected to 7,000 flops and 11,423 um2
-     - first synthesis, floorplan
+     - estimates replaced by the measured 28,084 registers and 9,082 um2 of
+       macros
+     - runs synth-l1 and place-l1
    * - The tiles drain only 24 x 850 million characters a second, so a
        full-rate workload without idle frames overflows
      - minor
-     - the workload fills at least half of each lane's bytes with idle frames
+     - with one lane the clients fill about 96% of it with frames of eight
+       superblocks, and idle frames fill the rest
      - test=workload
    * - Running disparity in flops departs from the requirements
      - minor
      - none needed, the reason is given in the specification
-     - test=pool_drop
+     - test=pooldrop
    * - After an enable or an underrun in mid-frame, a client can wait for ever
        for a fill word whose disparity matches its line
      - serious
      - EOF re-selection in the encoder, and EOFa from the read side before
        fill, so every frame ends negative
-     - test=underrun, test=provision
+     - test=delineation, test=provision
    * - After a dropped superblock of 63 characters or an enable, packed words
        are no longer aligned to ordered sets
      - serious
      - the packer starts a word at every K28.5 and clears its carry on disable
-     - test=pool_drop, test=provision
+     - test=pooldrop, test=provision
    * - The pool of 12 with fixed channels overflows on a legal slot order
        (twelve completions, then a run of one client)
      - serious
-     - 16 entries, any free channel, derived from the calendar rule of at most
-       4 slots of a client in any 16
-     - test=pool_phase
+     - more entries and any free channel, derived from the calendar rule of at
+       most 4 slots of a client in any 16
+     - test=pool
    * - Rate matching recognizes only IDLE, while 8GFC links fill with ARB(FF)
      - serious
      - IDLE and ARB(FF) are both fill words, and the word repeated is the
@@ -168,8 +172,47 @@ the testbench run or layout run that covers it.
        clause 6.3.1, asks
      - serious
      - corrected in the lane before UP selects its outcome, and counted
-     - test=line_errors
+     - test=delineation
    * - Superblocks that begin with pad characters exceed the 13-cycle budget
      - serious
-     - all-pad blocks skipped, partial words written at once
-     - test=pads
+     - all-pad blocks skipped, partial words written at once. A start block
+       whose first four characters are pads is still open (next table)
+     - test=workload
+
+Integrated design
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 35 15
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - With one lane, 24 clients with aligned fills complete in 24 consecutive
+       cycles. A scratch pool model gave an unbounded backlog with 4 channels
+     - serious
+     - 20 entries and 6 channels, against a peak of 18 in the scratch model
+     - test=pool
+   * - The latency counted from the RTL is 13 cycles with no spare, so a start
+       block whose first four characters are 65B_PAD reaches the macro at E14
+     - serious
+     - open, the channel still hands out a group with no valid character
+     - test=workload (``FIGURE sb_latency_cycles``)
+   * - Frames of one or two superblocks from all 24 clients at full rate need
+       106% and 100.3% of the one lane
+     - serious
+     - none in the design. The specification gives the lane load for each
+       frame length, and the mapper's frames must fit it
+     - test=workload
+   * - Acquired across idle frames, the descrambler has seen no payload, so
+       the first data frame can fail its payload-header check
+     - minor
+     - accepted, one frame is discarded at acquisition and no error is counted
+     - test=delineation
+   * - A tile reset drives IDLE at negative disparity at once, so the line
+       disparity may jump there
+     - minor
+     - accepted, a reset of the tile restarts its lines
+     - test=resets

@@ -57,17 +57,17 @@ Payload slots
 ~~~~~~~~~~~~~
 
 Slot ``l`` occupies ``slot_data[128l+127:128l]``, ``slot_client[5l+4:5l]`` and
-``slot_valid[l]`` and feeds lane ``l``. Byte 0 of the word is the first byte
-on the line and sits in the top bits of the slot. The demultiplexer may present
-a new slot in every core cycle, and it must keep the calendar rule below on
-every lane, because the egress pool is sized for it:
+``slot_valid[l]`` and feeds lane ``l``. The built design has one slot. Byte 0
+of the word is the first byte on the line and sits in the top bits of the slot.
+The demultiplexer may present a new slot in every core cycle, and it must keep
+the calendar rule below on every lane, because the egress pool is sized for it:
 
    In any 16 consecutive slots of a lane, one client holds at most 4.
 
 A valid slot whose client ID is 24 to 31, whose client is disabled, or whose
-client is bound to the other lane is dropped and counted once in that lane's
-dropped-slot counter. Such a slot changes no context. A slot with
-``slot_valid`` low is ignored and not counted. Slots are ignored while the
+client is bound to the other lane (``LANES`` = 2) is dropped and counted once
+in that lane's dropped-slot counter. Such a slot changes no context. A slot
+with ``slot_valid`` low is ignored and not counted. Slots are ignored while the
 core is in reset and are not counted then.
 
 Tile outputs
@@ -79,21 +79,26 @@ four 10-bit characters, the first in bits 40k+39 to 40k+30, and bit 40k+39 is
 the first bit on the line. A word is sent in every tile cycle. The pins are
 placed in client order from north to south.
 
-A client that is disabled, is out of sync, or whose buffer is restarting sends
-IDLE words (K28.5 D21.4 D21.5 D21.5) of its own line disparity. When such a
-state cuts a frame, the client first sends one EOFa (K28.5 D21.4 or D21.5,
-then D21.7 D21.7) that leaves the line negative. The restart waits until 64
-words are stored and begins at the first stored fill word whose disparity
-matches the line.
+A client whose buffer has run below two words, for example because it is
+disabled or out of sync, sends IDLE words (K28.5 D21.4 D21.5 D21.5) of its own
+line disparity. It does the same while the core side is not ready. When this
+cuts a frame, the client first sends one EOFa (K28.5 D21.4 or D21.5, then
+D21.7 D21.7) that leaves the line negative. The restart waits until 64 words
+are stored and begins at the first stored fill word whose disparity matches
+the line. After a reset of its own tile a client sends IDLE at negative
+disparity at once and without an EOFa, so the line disparity may jump at that
+point.
 
 Status
 ~~~~~~
 
 ``stat_sync[c]`` is high while client ``c`` is enabled and its delineation in
-its own lane is in sync. ``stat_alarm[c]`` is high for one cycle for each
-cycle in which client ``c`` leaves sync, has an uncorrectable superblock or
-drops a superblock at the egress. Both are registered on ``core_clk`` and are
-0 during and after a core reset.
+its own lane is in sync. It falls after an accepted change of the client's
+enable or lane, which restarts the delineation. ``stat_alarm[c]`` is high for
+one cycle for each cycle in which client ``c`` leaves sync, has an
+uncorrectable superblock or drops a superblock at the egress. Both are
+registered on ``core_clk``, follow the lane's report by 2 core cycles and are 0
+during and after a core reset.
 
 Test
 ~~~~
@@ -102,8 +107,8 @@ Test
 functional mode ``scan_mode`` and ``scan_en`` are held low. In the shift mode
 both are high and only ``scan_clk`` runs. Chain ``i`` runs from ``scan_in[i]``
 to ``scan_out[i]``. Chains 0 to 19 are in the core domain, 20 to 22 in the tile
-domains a to c and 23 in the register domain. Until the chains are stitched,
-``scan_out`` is tied low.
+domains a to c and 23 in the register domain. The chains are stitched in the
+layout, and the RTL ties ``scan_out`` low.
 
 Management handshake
 --------------------
@@ -127,11 +132,12 @@ requester raises         reg r0       ``mgmt_req`` sampled into the port
 ``mgmt_req``                          register
                          reg r1       internal request raised (if the core side
                                       is ready and its acknowledge is low),
-                                      and the command captured
+                                      and the command held from here on
 request reaches core     core c0 to   three-stage synchronizer
                          c2
                          core c3      register engine captures the command
-                         core c4      access made: a provisioning write takes
+                         core c4      address decoded
+                         core c5      access made: a provisioning write takes
                                       effect, a counter value is captured, the
                                       core acknowledge is raised
 acknowledge reaches reg  reg two      two-stage synchronizer
@@ -157,8 +163,10 @@ An access takes about six ``reg_clk`` cycles from ``mgmt_req`` to
 ``mgmt_ack`` and about five more from the fall of ``mgmt_req`` to the fall of
 ``mgmt_ack``, plus the requester's own response.
 
-While either domain is in reset no request is accepted and ``mgmt_ack`` stays
-0.
+A read counts as delivered only if ``mgmt_req`` is still high at the
+``reg_clk`` edge that raised ``mgmt_ack``. While either domain is in reset no
+request is accepted and ``mgmt_ack`` stays 0. After either reset begins,
+``mgmt_ack`` falls within about four ``reg_clk`` cycles.
 
 ========================================= ===================================
 Case                                      Outcome
@@ -168,8 +176,8 @@ request raised while the core is in reset waits. It is made once the core
                                           has crossed, if ``mgmt_req`` is
                                           still held
 core reset before the core acknowledge    request dropped, ``mgmt_ack`` not
-                                          raised. A held request is made
-                                          again after the reset
+                                          raised. A request still held is
+                                          made again after the reset
 core reset while ``mgmt_ack`` is high     ``mgmt_ack`` falls once the port
                                           sees the core not ready. The port
                                           waits for ``mgmt_req`` to fall and
@@ -177,6 +185,9 @@ core reset while ``mgmt_ack`` is high     ``mgmt_ack`` falls once the port
 reg reset at any point                    port cleared, ``mgmt_ack`` and
                                           ``mgmt_rdata`` 0. The core finishes
                                           its side and clears no counter
+``mgmt_req`` already low at the edge      read not delivered. The port waits
+that raised ``mgmt_ack``                  for the core to close the access,
+                                          and no counter is cleared
 request in the first cycle after          made normally, after the ready
 ``rst_reg_n`` or ``rst_core_n`` rises     flags have crossed
 ========================================= ===================================
@@ -193,7 +204,7 @@ Address         Register                      Access Reset          Notes
 0x000 + c       provisioning of client c      RW     0x0000         c = 0..23
 0x100 + 4c + k  counter k of client c         RC     0x0000         k = 0..3
 0x180 + l       dropped slots of lane l       RC     0x0000         l < LANES
-0x1F0           LANES                         RO     LANES
+0x1F0           LANES                         RO     LANES          1 as built
 =============== ============================= ====== ============== ===========
 
 RC registers are cleared by their read. Writes to RC and RO registers are
@@ -211,17 +222,19 @@ Bits  Field       Meaning
 15:8  upi         expected UPI of the client's data frames
 ===== =========== ============================================================
 
-A write is refused, and nothing changes, when it would:
+A read returns ``{upi, 6'b0, lane, enable}``. A write is refused, and nothing
+changes, when it would:
 
-* enable a thirteenth client on one lane (``LANES`` = 2),
 * bind the client to a lane that does not exist (lane 1 with ``LANES`` = 1),
-* change the lane of a client that is enabled and stays enabled.
+* change the lane of a client that is enabled and stays enabled,
+* enable a thirteenth client on one lane (only with ``LANES`` = 2).
 
-A write returns the register's resulting value in ``mgmt_rdata``, so a refused
-write is recognized by a returned value that differs from the one written. An
-accepted write that changes enable or lane sets the client's fresh flag in
-every lane and discards the client's pool entries and its packer's carried
-characters. An accepted write that changes only the UPI changes nothing else.
+With one lane every client can be enabled at once. A write returns the
+register's resulting value in ``mgmt_rdata``, so a refused write is recognized
+by a returned value that differs from the one written. An accepted write that
+changes enable or lane sets the client's fresh flag in every lane and discards
+the client's pool entries and its packer's carried characters. An accepted
+write that changes only the UPI changes nothing else.
 
 Counters
 ~~~~~~~~
@@ -229,7 +242,9 @@ Counters
 == ===============================================================
 k  Event
 == ===============================================================
-0  header error in sync (corrected single-bit or multi-bit)
+0  header error in sync: one for each corrected header, and one
+   for a failed header, which also reports the loss of sync.
+   Headers in hunt and presync are not counted
 1  superblock corrected
 2  superblock uncorrectable
 3  superblock dropped at the egress (pool full or buffer full)
@@ -240,16 +255,16 @@ The lane counter at 0x180 + l counts the valid slots that lane ``l`` dropped.
 Every counter is 16 bits and saturates at 0xFFFF. A value of 0xFFFF means
 65,535 events or more, and events that arrive while the counter is saturated
 are not kept. A counter adds up to four events in one cycle, because a word
-can carry four idle-frame headers with errors. An event reaches the counter
-three core cycles after the lane or egress reports it.
+can carry four idle-frame headers with errors. A counter shows an event 3 core
+cycles after the lane, pool or buffer reports it.
 
 A read returns the counter's value at the access edge. When the core sees
 ``mgmt_req`` fall and the reg_clk side has stayed out of reset until one cycle
 later, the returned value is subtracted from the counter. Events counted
 between the access and the subtraction are therefore kept, and an increment in
-the cycle of the subtraction is applied with it. If the reg_clk side is reset
-during the read, the counter is not cleared, and the next read returns the
-same events again.
+the cycle of the subtraction is applied with it. If the read was not delivered,
+or the reg_clk side is reset during the read, the counter is not cleared, and
+the next read returns the same events again.
 
 Shared resources
 ----------------
@@ -263,21 +278,22 @@ Requests                                     Outcome
 increment and clear of one counter in one    both apply: new value = value +
 cycle                                        increment - returned value
 two lanes report events for one client in    summed in one update (a client
-one cycle                                    is bound to one lane, so only
+one cycle (``LANES`` = 2)                    is bound to one lane, so only
                                              in-flight events of a former lane
                                              can meet)
 request while the core is in reset           not accepted. Made after the
                                              reset if still held
 provisioning write during traffic            takes effect at the access edge.
-                                             slots accepted after it use the
+                                             Slots accepted after it use the
                                              new values, slots already in the
                                              lane finish with the old ones
 disable during traffic                       later slots dropped and counted.
-                                             pool entries and carried
-                                             characters discarded. Superblocks
-                                             still in the lane are not sent.
-                                             the tile output ends the frame
-                                             with EOFa and sends IDLE
+                                             Pool entries and carried
+                                             characters discarded, superblocks
+                                             still in the lane not sent. Once
+                                             the buffer is below two words the
+                                             tile output ends the frame with
+                                             EOFa and sends IDLE
 enable of a client                           first accepted slot decoded from
                                              the initial context (hunt)
 UPI change while enabled                     applies to every payload header
@@ -285,16 +301,16 @@ UPI change while enabled                     applies to every payload header
 slot for a disabled client, a client bound   dropped, counted in that lane's
 to the other lane, or ID 24 to 31            dropped-slot counter, no context
                                              change
-refused thirteenth client                    no change. ``mgmt_rdata`` returns
+refused write                                no change. ``mgmt_rdata`` returns
                                              the unchanged value
-lane change while enabled                    refused. Disable, move and enable
+lane change while enabled (``LANES`` = 2)    refused. Disable, move and enable
                                              in separate writes, or disable
                                              and move in one write
 read side of a buffer that is restarting     tile output sends IDLE words. The
                                              write side keeps writing, and
                                              words that find the buffer full
                                              are dropped and counted
-superblocks while a tile is in reset         discarded by the packers of that
+superblocks while a tile side is not ready   discarded by the packers of that
                                              tile and not counted. Writing
                                              resumes at the next superblock
                                              after the tile side is ready

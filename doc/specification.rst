@@ -2,21 +2,24 @@ gfpt_demap specification
 ========================
 
 The block ``gfpt_demap`` is the GFP-T demapper of a 200G storage-over-OTN
-muxponder. The ODU demultiplexer delivers two calendar slots in every core
-cycle, each a 128-bit payload word with a 5-bit client ID and a valid. Slot
-``l`` feeds demap lane ``l``. A lane fetches the client's context, delineates
-the GFP frames of the client, descrambles the payload area, checks the payload
-header, assembles 67-byte superblocks and corrects one line error in each. The
-corrected superblocks pass through a per-lane pool to write channels, which
-decode 64B/65B. One packer and one 8b/10b encoder per client form 40-bit words
-of four characters, and each client has a two-clock egress buffer that is read
-on its tile clock. The design serves 24 clients, at most 12 on a lane when
-both lanes are built.
+muxponder. The ODU demultiplexer delivers one calendar slot per lane in every
+core cycle, each a 128-bit payload word with a 5-bit client ID and a valid.
+A lane fetches the client's context, delineates the client's GFP frames,
+descrambles the payload area, checks the payload header, assembles 67-byte
+superblocks and corrects one line error in each. The corrected superblocks
+pass through a pool to write channels, which decode 64B/65B. One packer and
+one 8b/10b encoder per client form 40-bit words of four characters, and each
+client has a two-clock egress buffer that is read on its tile clock.
 
-The lane count ``LANES`` is the only parameter (planned 2, accepted 1 and 2).
-One lane carries 128 payload bits per core cycle, 180 Gb/s at 1.41 GHz, so two
-lanes carry 361 Gb/s. The ports, registers and the management handshake are
-given in the interface description.
+The lane count ``LANES`` is the only parameter, and 1 and 2 are accepted. The
+design is built with one lane, which all 24 clients share. One lane carries
+128 payload bits per core cycle, 180.48 Gb/s at 1.41 GHz. With two lanes a
+lane takes at most 12 clients. The choice follows the first synthesis, which
+gave 222,166 cells at ``LANES`` = 2 (run synth-l2) and 154,452 cells at
+``LANES`` = 1 (run synth-l1), so one lane is the nearer setting to the
+estimate of 85,000 instances. The run record "First synthesis and the lane
+count" gives the reasons for the size. The ports, registers and the
+management handshake are given in the interface description.
 
 Clocks
 ------
@@ -34,8 +37,8 @@ Clock                      Period    Domain
 ========================== ========= ============================================
 
 The tile and register clocks are asynchronous to ``core_clk`` and to each
-other. Every crossing uses the synchronizer wrapper: three stages into
-``core_clk``, two into the tile and register clocks.
+other. Every crossing uses the synchronizer wrapper, with three stages into
+``core_clk`` and two into the tile and register clocks.
 
 Formats
 -------
@@ -54,9 +57,8 @@ B6 AB 31 E0.
 The payload header contains type[15:0] (PTI 15:13, PFI 12, EXI 11:8, UPI 7:0)
 and a tHEC over the type with the same polynomial. A client data frame has
 PTI = 000 and EXI = 0000. A frame with another PTI or EXI, a tHEC error or a
-UPI other than the client's provisioned UPI is discarded, so none of its
-superblocks is passed on. With PFI = 1 the last four bytes of the payload area
-are the pFCS, which is removed and not checked.
+UPI other than the client's provisioned UPI is discarded, and none of its
+superblocks is passed on. PFI is not decoded.
 
 The payload area (every byte after the core header, PLI bytes in all) is
 scrambled with the self-synchronous x^43 + 1 scrambler, continuously per client
@@ -65,9 +67,11 @@ descrambler, which computes ``out[i] = in[i] ^ in[i-43]`` over the client's
 stream of payload-area bits.
 
 A GFP-T payload area carries the 4-byte payload header, N superblocks of 67
-bytes and the optional pFCS. N is fixed by the mapper and not provisioned.
-Superblocks are assembled from the first byte of each payload information
-field, and fewer than 67 bytes left over at the end of a frame are discarded.
+bytes and the optional 4-byte pFCS. N is fixed by the mapper and not
+provisioned. Superblocks are assembled from the first byte of each payload
+information field, and the fewer than 67 bytes left over at the end of a frame
+are dropped. The pFCS falls in that remainder, so it is removed without being
+checked.
 
 The superblock of ITU-T G.7041, clause 8.1, is 64 data bytes (eight blocks of
 eight bytes, block b in bytes 8b to 8b+7), the flag byte (bit 7 is the flag of
@@ -77,9 +81,9 @@ block 0) and a 16-bit CRC. As a vector ``sb[535:0]`` the first line bit is
 that precede it.
 
 A block with flag 0 holds eight data characters. A block with flag 1 begins with
-one octet per control character: bit 7 is set when another control octet
-follows, bits 6:4 give the character's position in the block and bits 3:0 the
-control code. The data characters fill the remaining positions in order.
+one octet per control character. Bit 7 of the octet is set when another control
+octet follows, bits 6:4 give the character's position in the block and bits 3:0
+the control code. The data characters fill the remaining positions in order.
 
 ===== ============= ==========================================================
 Code  Character     Egress
@@ -114,26 +118,38 @@ lane checks a candidate core header at each of the 16 byte offsets of the word.
 Thirteen candidates (offsets 0 to 12) lie inside the word and three (offsets
 -3 to -1) began in the client's previous word, so the context keeps the last
 three bytes of that word. The first candidate with a correct cHEC moves the
-client to presync. One further correct header at the position given by the
-PLI moves it to sync, and an error there returns it to hunt.
+client to presync. One correct header at the position given by its PLI moves
+the client to sync. Only error-free headers count in hunt and presync.
 
-In sync a header with a single-bit error is corrected, counted as a header
-error, and delineation continues. A header with a multi-bit error is counted as
-a header error and returns the client to hunt. Up to four core headers can
-arrive in one word, because an idle frame is four bytes long, so up to four
-header errors can be counted for a lane in one cycle. The correction applies
-before the outcome of the header is selected, so a corrected PLI sets the
-position of the next header.
+In sync a header with a single-bit error is corrected and delineation
+continues. The correction applies before the outcome of the header is
+selected, so a corrected PLI sets the position of the next header. A header
+with a multi-bit error returns the client to hunt and reports the loss of
+sync. Up to four core headers can arrive in one word, because an idle frame is
+four bytes long.
+
+After any failed check, in presync or in sync, the rest of the word is not
+searched and the hunt starts again at the client's next word. Bytes seen in
+hunt and bytes after a failed check do not advance the descrambler. A frame is
+passed on only when its core header was accepted in sync, so the first frame
+passed on is the one whose core header completed the presync check. When the
+lane acquires a client across idle frames, the descrambler has seen no payload
+bytes, and the first data frame can then fail its payload-header check and is
+discarded.
+
+The header errors in sync are counted as the interface description gives
+(section Counters). The lane's own view of sync for a client is cleared by a
+provisioning change of the client's enable or lane.
 
 Payload processing
 ~~~~~~~~~~~~~~~~~~
 
 Core-header bytes are removed first. The rest of the payload area is then
 descrambled, because the x^43 + 1 history runs through the payload header. The
-payload header is checked and removed after descrambling, followed by the pFCS
-when PFI is set. The bytes left in the word are rotated by the client's
-superblock fill (0 to 66) and merged into its partial superblock. One word
-completes at most one superblock, because 16 bytes are fewer than 67.
+payload header is checked after descrambling and removed. The bytes left in the
+word are rotated by the client's superblock fill (0 to 66) and merged into its
+partial superblock. One word completes at most one superblock, because 16 bytes
+are fewer than 67.
 
 Superblock check and correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -145,92 +161,105 @@ single-bit syndromes and the 493 pair syndromes are all distinct and non-zero,
 so one line error in either form is corrected. Only the 520 data and flag bits
 are corrected, and an error confined to the CRC field is counted as corrected
 with no data change. A non-zero syndrome outside the 1029 known values marks
-the superblock uncorrectable. The superblock is then passed on with all 64
-characters replaced by 10B_ERR, and the uncorrectable counter advances.
+the superblock uncorrectable. Its 64 characters are then sent as 10B_ERR, and
+the uncorrectable counter advances.
 
-Lane pipeline
--------------
+Pipeline
+--------
 
 Edges are numbered from E0, the edge that captures the slot in the port
-registers.
+registers. Each stage is the cycle that ends at the edge in its row.
 
 ===== ====== ==================================================================
 Edge  Stage  Work ahead of the edge
 ===== ====== ==================================================================
-E0    IN     port registers, with no logic ahead of them because 460 ps of the
-             period are spent outside
-E1    CX     accept decision and context read (address = client ID) in RD.
-             cHEC check, single-bit syndrome and PLI at offsets 0 to 12.
-             Macro read data, bypass or initial context into the context
-             register. The three straddling candidates completed with the
-             tail bytes. Chain outcomes precomputed for every entry offset
-E2    UP     delineation for up to four headers, frame position, fill and byte
+E0    IN     none, because 460 ps of the period are spent outside
+E1    RD     accept decision and context read (address = client ID). cHEC
+             check, single-bit syndrome and PLI at offsets 0 to 12
+E2    CX     macro read data, bypass or initial context selected. The three
+             straddling candidates completed with the tail bytes. Chain
+             outcomes for every entry offset
+E3    UP     delineation for up to four headers, frame position, fill and byte
              classes of the word
-E3    SB     header removal, descrambling, payload-header check, pFCS removal,
-             rotation and merge. A completed superblock leaves here
-E4    WB, SY context word in the write-back bank (written into the macros at
-             E5). CRC-16 syndrome
-E5    CO     correction and uncorrectable flag
-E6    PL     corrected superblock written into the lane's pool
-E7    CH     a free channel takes the entry and loads its first block that
-             holds a character other than 65B_PAD
-E8    CH     block decoded, first group of four characters on the channel's
-             output bus
-E9    TR     transport register between the lane and the egress columns
-E10   PK     packer: invalid characters dropped, alignment on K28.5, fill
-             deletion, word formed
-E11   EN     8b/10b encoding with the client's running disparity
-E12   WR     egress macro captures the word that holds the first character
+E4    SB     header removal, descrambling, rotation and merge. The context
+             word enters the write-back bank, and a completed superblock leaves
+E5    SY     payload-header check beside the bank, context written into the
+             macros. CRC-16 syndrome
+E6    CO     correction and uncorrectable flag. The superblock reaches the
+             pool input
+E7    PL     channel assigned to the arriving superblock
+E8    CH     first block that holds a character other than 65B_PAD loaded
+E9    CH     block decoded, first group of four characters on the channel bus
+E10   TR     channel bus registered once between the pool and the egress
+             columns
+E11   PK     group of the client selected and its valid characters packed
+E12   EN     word formed (carry, alignment, fill deletion) and 8b/10b encoded
+             into the egress write port register
+E13   WR     egress macro captures the word that holds the first character
 ===== ====== ==================================================================
 
-The planned latency from the completing slot to its first character in the
-egress buffer is therefore 12 cycles against the budget of 13, with one cycle
-spare. The register assignment from E7 onward is the plan and is set by the
-RTL, and the testbench measures the figure (``bench_sb_latency_cycles``). The
-budget holds without contention, which means that a channel is free and the
-client is not already draining when the superblock enters the pool.
+Latency
+~~~~~~~
 
-Two rules keep superblocks that begin with pad characters inside the budget.
-A drain starts at the first block that holds a character other than 65B_PAD,
-so all-pad blocks cost no cycle. The packer writes a partly filled word at once,
-so a first group that carries a single valid character is captured at E12
-like a full one. A start block whose first four characters are all 65B_PAD
-delivers its first character one group later, at E13, which is still inside
-the budget.
+Counted from the RTL, the first word that holds a superblock's first character
+is captured at E13. The lane takes 6 edges to the pool input, the pool 3 to the
+channel bus, the register stage in the top 1, and the packer and encoder 3 more
+to the macro. This meets the budget of 13 cycles with no cycle spare. The count
+holds without contention, which means that a channel is free and the client is
+not already draining when the superblock reaches the pool. The testbench's
+workload run measures the end-to-end figure (``FIGURE sb_latency_cycles``),
+and no measured figure is given here.
+
+Leading pad characters cost nothing in two cases. A drain starts at the first
+block that holds a character other than 65B_PAD, so all-pad blocks are skipped,
+and the packer writes a partly filled word at once, so a first group with one
+valid character is captured at E13 like a full one. A start block whose first
+four characters are all 65B_PAD gives a first group with no valid character,
+and its first character then reaches the macro at E14, one cycle over the
+budget. This case is open.
 
 Context
 -------
 
 Each lane keeps a 640-bit context word for every client in ten 64x64 macros.
 Macro ``m`` holds bits 64m+63 to 64m, and the address is the client ID. The
-word has two parts, which are updated at different stages.
+frame part is updated at UP and the superblock part at SB. Both parts are
+written back together from the write-back bank.
 
-The F part is updated at UP. It contains the delineation state, frame
-position, superblock fill, tail bytes and payload-header phase.
+========= =================== ========== =========================================
+Bits      Field               Part       Contents
+========= =================== ========== =========================================
+527:0     partial superblock  superblock bytes 0 to 65 of the superblock being
+                                         assembled, descrambled, byte 0 in bits
+                                         527:520. While the phase is below 4,
+                                         bytes 0 to 2 hold the payload-header
+                                         bytes received so far
+570:528   descrambler state   superblock the last 43 payload-area bits of the
+                                         client as received, the oldest in bit 570
+571       discard             superblock the frame in progress is discarded (not
+                                         accepted in sync, or its payload header
+                                         failed)
+573:572   mode                frame      delineation state: 0 hunt, 1 presync,
+                                         2 sync (3 is taken as hunt)
+590:574   distance            frame      start of the next expected core header,
+                                         counted from byte 0 of the next word,
+                                         plus 3. Values 0 to 2 are a header that
+                                         begins in the last bytes of the previous
+                                         word
+593:591   phase               frame      payload-header bytes received in the
+                                         frame in progress, 0 to 4
+600:594   fill                frame      bytes in the partial superblock, 0 to 66
+624:601   tail                frame      bytes 13, 14 and 15 of the client's
+                                         previous word as received, byte 13 in
+                                         bits 624:617
+625       here                frame      the distance is below 16, so the expected
+                                         header ends in the next word
+639:626   spare                          written as 0
+========= =================== ========== =========================================
 
-The S part is updated at SB. It contains the partial superblock, descrambler
-state, partial payload-header bytes and the frame-discard flag. The partial
-payload header shares the superblock field, because the fill is 0 at every
-frame start.
-
-============================== ====== =====================================
-Field                          Bits   Part
-============================== ====== =====================================
-partial superblock (and        528    S
-partial payload header)
-descrambler state              43     S
-frame-discard flag             1      S
-delineation state              2      F
-frame position                 16     F
-superblock fill                7      F
-tail bytes                     24     F
-payload-header phase and PFI   4      F
-spare                          15
-============================== ====== =====================================
-
-The widths above are the plan (625 bits used). The bit positions are set by the
-RTL and will be listed here from the lane's layout once it exists. The partial
-superblock needs at most 66 bytes (528 bits), because a 67th byte completes it.
+The partial superblock needs at most 66 bytes, because a 67th byte completes
+it. The partial payload header shares that field, because the fill is 0 at
+every frame start.
 
 Bypass
 ~~~~~~
@@ -242,7 +271,7 @@ one address meet at one edge, and the macro then returns the old word, so a
 register holds the word written at the last edge.
 
 ========= ================================ ==================================
-Distance  F part (from UP)                 S part (from SB)
+Distance  Frame part (from UP)             Superblock part (from SB)
 ========= ================================ ==================================
 1         combinational output of UP       write-back bank at the input of SB
 2         UP output register               write-back bank, seen at UP
@@ -255,11 +284,12 @@ Fresh contexts
 ~~~~~~~~~~~~~~
 
 Each lane has one fresh flag per client. It is set by an accepted provisioning
-write that changes the client's enable or lane and by a core reset, and it is
-cleared when that client's context is next written back. A read of a fresh
-context takes the initial context (hunt, empty superblock, fill 0, cleared
-descrambler) in place of the macro word and of every older bypass source. A
-client that is enabled therefore starts in hunt, even after a disable in
+write that changes the client's enable or lane and by a core reset. It is
+cleared at the first read of that client's context, which is the client's next
+accepted slot. That read takes the initial context in place of the macro word
+and of every bypass source. The initial context is hunt, distance 0, here set,
+phase 4, fill 0, tail 0, an empty superblock, descrambler state 0 and discard
+set. A client that is enabled therefore starts in hunt, even after a disable in
 mid-frame, and emits no superblock or error from a frozen context.
 
 Egress
@@ -268,24 +298,33 @@ Egress
 Pool and channels
 ~~~~~~~~~~~~~~~~~
 
-Each lane has a pool of 16 entries and four write channels (24 entries and
-eight channels when ``LANES`` = 1). Any free channel takes the oldest waiting
-entry whose client is not already draining. A client's superblocks drain one
-at a time and in arrival order, so its characters stay in order. An entry
-presents one 65-bit block at a time, and the channel decodes a whole block and
-hands out four characters a cycle, so a full drain takes 16 cycles. An entry is
-freed when its last group has been read. A superblock that finds the pool full
-is dropped and counted against its client. A provisioning change that sets a
-client's fresh flag also discards the client's entries.
+The pool of the built lane holds 20 entries and drains through six write
+channels. With ``LANES`` = 2 each lane has 16 entries and four channels. An
+entry presents one 65-bit block at a time, and a channel decodes a whole block
+and hands out four characters a cycle, so a full drain takes 16 cycles. A
+client's superblocks drain one at a time and in arrival order, so its
+characters stay in order. An entry is freed when its last block has been
+taken.
 
-The depth follows from a rule that the ODU demultiplexer must keep for every
-lane:
+Each cycle the lowest free channel takes the oldest waiting entry whose client
+is not already draining. An arriving superblock whose client holds no entry
+can in the same cycle go straight to the highest free channel, when it is the
+oldest superblock that could start. Besides this direct path, at most one
+channel is assigned in a cycle.
 
-   In any 16 consecutive slots of a lane, one client holds at most 4.
+A drain starts at the first block that holds a character other than 65B_PAD,
+and all-pad blocks are skipped. A superblock with no character at all takes no
+entry and is never dropped or counted as dropped. An uncorrectable superblock
+always drains all eight blocks as 10B_ERR. A channel can present a group with
+no valid character, when positions 0 to 3 or 4 to 7 of a block are all
+65B_PAD. A superblock that finds the pool full is dropped and counted against its client.
+The discard pulse of a provisioning change drops the client's waiting entries
+and stops its drain.
 
-A client's nominal share is about 4% of a lane, so the rule leaves a wide
-margin for the calendar, and it still allows runs of four consecutive slots.
-The pool is sized as follows.
+The depth follows from the calendar rule that the demultiplexer keeps on every
+lane (interface description, section Payload slots), by which one client holds
+at most 4 of any 16 consecutive slots of a lane. The built pool is sized as
+follows.
 
 #. A lane completes at most one superblock per cycle, since a slot carries 16
    bytes.
@@ -293,54 +332,90 @@ The pool is sized as follows.
    bytes of the first slot carry over, and 15 + 3 x 16 = 63 is less than 67).
    Under the rule five slots span at least 17 slots, so one client completes
    at most one superblock in any 16 cycles.
-#. The worst burst is twelve clients whose fills line up at 66 bytes. They
-   complete in twelve consecutive cycles. Four drains start and eight entries
-   wait.
-#. Each of these clients is left with at most 15 bytes and needs four more of
-   its slots to complete again, so the 16 slots after the burst complete at
-   most four superblocks. This holds for a run of one client too. The first
-   four drains end 16 cycles after they start, so at most 12 + 4 = 16 entries
-   are held.
+#. The worst burst is 24 clients whose fills line up at 66 bytes. They
+   complete in 24 consecutive cycles. Six drains start with the first six
+   superblocks and end 16 cycles later, while the burst still arrives, so
+   24 - 6 = 18 entries are held at its end.
 #. After that the lane delivers at most 16 x 16 / 67 = 3.8 superblocks in 16
-   cycles against four drains, so the pool empties.
+   cycles against six drains, so the pool empties.
 
-The order that reaches the bound is twelve clients in phase followed by one
-client taking four consecutive slots in every 16 and the others in turn. With
-``LANES`` = 1 the same argument over 24 clients and eight channels stays below
-the 24 entries.
+A cycle-level model of the pool, kept as a scratch script and not in the
+repository, ran 24 clients with every slot valid and the fills aligned for the
+worst case. It gave a peak of 18 entries with six channels, 17 with eight, and
+a backlog that grew without bound with four. The 20 entries leave two spare.
+
+With ``LANES`` = 2 the worst burst is twelve clients in phase, which complete
+in twelve consecutive cycles while four drains start. Each of these clients is
+left with at most 15 bytes and needs four more of its slots to complete again,
+so the 16 slots after the burst complete at most four superblocks. The first
+four drains end 16 cycles after they start, so at most 12 + 4 = 16 entries are
+held. The order that reaches the bound is twelve clients in phase followed by
+one client taking four consecutive slots in every 16 and the others in turn.
+
+Lane load
+~~~~~~~~~
+
+A client at the tile rate of 850 million characters a second sends 13.28
+million superblocks a second, a superblock stream of 7.119 Gb/s. Each frame
+adds 8 header bytes and the optional pFCS, so the load of 24 such clients on
+the one lane depends on the frame length.
+
+================ ============= ============== ================
+Superblocks (N)  Frame bytes   24 clients     Share of lane
+================ ============= ============== ================
+1                75            191.3 Gb/s     106.0%
+2                142           181.1 Gb/s     100.3%
+3                209           177.7 Gb/s     98.4%
+4                276           176.0 Gb/s     97.5%
+8                544           173.4 Gb/s     96.1%
+32               2152          171.5 Gb/s     95.0%
+================ ============= ============== ================
+
+With frames of eight superblocks the lane therefore runs at about 96% of its
+180.48 Gb/s, and idle frames fill the rest. Frames of one or two superblocks
+from every client at full rate exceed the lane. A pFCS adds 4 bytes to each
+frame, which raises frames of three superblocks to 100.3%.
 
 Packer
 ~~~~~~
 
-Each client has one packer. It takes the channel group addressed to its client,
-drops invalid characters and keeps up to three characters across superblocks.
-It starts a new word at every K28.5, and a partial word in front of it is
-discarded, so every ordered set begins in the first character of a word. This
-restores alignment after a superblock of 63 characters was dropped and after
-an enable. The carried characters are cleared when the client is disabled or
-its entries are discarded.
+Each client has one packer. It takes the channel group addressed to its
+client, drops invalid characters and keeps up to three characters across
+superblocks. It starts a new word at every K28.5, and a partial word in front
+of it is discarded, so every ordered set begins in the first character of a
+word. This restores alignment after a dropped superblock and after an enable.
+The carried characters are cleared when the client is disabled, when its
+entries are discarded, when a word is dropped and while the tile side is not
+ready.
 
 A partly filled word is written at once and rewritten as it fills. The write
 pointer advances only when the word is full, so the read side never sees a
 partial word.
 
 The fill words are IDLE (K28.5 D21.4 D21.5 D21.5) and ARB(FF) (K28.5 D20.4
-D31.4 D31.4), since 8GFC links may fill with ARB(FF). When the buffer fill
-seen on ``core_clk`` is above HIGH_MARK, a fill word (whole and aligned) is
-deleted if the word written before it was a fill word that was kept. At most
-every second word of a run of fill words is therefore deleted, and no gap
-between frames loses its last fill word. A word that finds the buffer full is dropped with the rest of its
-superblock, and the superblock is counted as dropped at the egress.
+D31.4 D31.4), since 8GFC links may fill with ARB(FF). A fill word (whole and
+aligned) is deleted only when the buffer fill seen on ``core_clk`` is above
+HIGH_MARK and the word written before it was a fill word that was kept. At
+most every second word of a run of fill words is therefore deleted, and no gap
+between frames loses its last fill word. A word that finds the buffer full is
+dropped with the rest of its superblock, and the superblock is counted as
+dropped at the egress. While the tile side is not ready, superblocks are
+discarded without a count.
 
 Encoder
 ~~~~~~~
 
 Each client has one 8b/10b encoder behind its packer, so characters dropped for
 alignment never break the running disparity. The running disparity is a flop
-of the client's encoder. The encoder selects the second character of an EOF
-(K28.5 followed by D21.4 or D21.5, or D10.4 or D10.5, with a third character
-other than D21.5) from its own running disparity, so that the disparity is
-negative after every EOF. A clean stream is sent unchanged.
+of the client's encoder.
+
+A word is an EOF when it begins with K28.5, its second character is D21.4,
+D21.5, D10.4 or D10.5, and its third character is a data character D.x.3,
+D.x.4, D.x.6 or D.x.7. This leaves out IDLE and every SOF. The encoder sets
+the second character of an EOF to D21.4 or D10.4 (keeping its x) when its
+running disparity at the start of the word is negative, and to D21.5 or D10.5
+when it is positive, so that the disparity is negative after every EOF. A
+clean stream is sent unchanged.
 
 The requirements place the running disparity in the context memory. It is kept
 in the encoder instead, because it is known only when the characters are
@@ -364,18 +439,22 @@ Bits    Content
 Read side
 ~~~~~~~~~
 
-On its tile clock each client's read side outputs one 40-bit word every
-cycle. When the fill is below LOW_MARK it repeats a fill word, and the word
-repeated is the client's own stored fill word (IDLE or ARB(FF)).
+On its tile clock each client's read side outputs one 40-bit word every cycle.
+While the fill is below LOW_MARK it sends each stored fill word (IDLE or
+ARB(FF)) at most twice, so the word repeated is the client's own.
 
-When the fill falls below two words, and after any reset, the read side sends
-IDLE words of its own line disparity. If this cut a frame, it first sends an
-EOFa (K28.5 D21.4 or D21.5, then D21.7 D21.7), chosen so that the line ends
-negative. It restarts once the fill reaches 64 words, at the first stored fill
-word whose stored disparity matches its line. Together with the encoder's EOF
-selection, this means that a client never waits for ever for a matching fill
-word after an enable or an underrun in mid-frame. Each frame ends with
-negative disparity, so the next stored fill word matches.
+When the fill falls below two words, or the core side is not ready, the read
+side sends IDLE words of its own line disparity. If this cut a frame, it first
+sends an EOFa (K28.5 D21.4 or D21.5, then D21.7 D21.7), chosen so that the line
+ends negative. A running read side also stops at a stored word whose disparity
+differs from its line, so that the line never shows a disparity error. It
+restarts once the fill reaches 64 words, at the first stored fill word whose
+stored disparity matches its line. Together with the encoder's EOF selection
+this means that a client never waits for ever for a matching fill word after an
+enable or an underrun in mid-frame.
+
+A tile reset is the exception. The read side then drives IDLE at negative
+disparity at once, with no EOFa, so the line disparity may jump at that point.
 
 Fill marks
 ~~~~~~~~~~
@@ -388,11 +467,12 @@ figures are derived as follows.
   while the read side takes 2.4 words, so the fill rises by up to 14 words
   per superblock and falls back in the gap before the next. A band of one
   burst either side of 64 keeps this sawtooth from triggering a correction.
-* Pool waiting adds at most 64 core cycles (16 entries over four channels,
-  16 cycles each), or 10 tile words. The write side sees the read pointer
-  about three core cycles late, less than one word, and the read side sees
-  the write pointer two or three tile cycles late. Both fit within the band
-  and the headroom above it.
+* Pool waiting adds at most four drains of 16 cycles in either setting (19
+  entries ahead over six channels, or 15 over four). This is 64 core cycles,
+  or 10 tile words. The write side sees the read pointer about three core
+  cycles late, less than one word, and the read side sees the write pointer
+  two or three tile cycles late. Both fit within the band and the headroom
+  above it.
 * A Fibre Channel frame carries at most 2148 bytes (537 words), and a few
   ordered sets other than fill words can follow it. A deletion or a repeat is
   therefore possible at least every 540 words or so. At 100 ppm the clocks
@@ -403,9 +483,6 @@ figures are derived as follows.
   words (216 ns) remain before the underrun threshold of two words, which
   covers the nominal gap between a client's superblocks (about 75 ns) and the
   pool wait.
-
-Running disparity and fill at a restart
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Bit 40 of each stored word lets the read side restart on a word whose
 disparity matches its own line after a reset of either end, because the two
@@ -429,14 +506,15 @@ pointer synchronizer.
 Reset        Cleared                                   Effect on the other sides
 ============ ========================================= ===========================
 core         provisioning (every client disabled),     tile sides see the core not
-             counters, status, lane and pool control,  ready: an EOFa if a frame
-             packers, encoders (disparity negative),   was cut, IDLE words, then a
-             egress write pointers, register engine,   restart at 64 words. The
-             fresh flags set for every client. The     management port drops a
-             macros keep their contents                request in flight
+             counters, status, lane and pool control,  ready and send an EOFa if a
+             packers, encoders (disparity negative),   frame was cut, IDLE words,
+             egress write pointers, register engine.   then restart at 64 words.
+             Fresh flags are set for every client.     A management request cut
+             The macros keep their contents            before its acknowledge is
+                                                       made again if still held
 tile t       read pointers and read state of clients   write pointers return to
-             8t to 8t+7                                0, and the packers discard
-                                                       the clients' superblocks,
+             8t to 8t+7. Their lines send IDLE at      0, and the packers discard
+             negative disparity at once, with no EOFa  the clients' superblocks,
                                                        without a count, until the
                                                        tile side is ready
 reg          management port state, ``mgmt_ack``,      traffic continues. A
@@ -480,43 +558,41 @@ whose edges land just after a capture edge in every domain.
 Floorplan
 ---------
 
-The figures below are for ``LANES`` = 2. The cell area is an estimate until
-the first synthesis, and the outline is frozen from it at RTL freeze.
+The figures below are for the built design (``LANES`` = 1). The outline is not
+yet frozen, and it is derived again from the netlist at RTL freeze.
 
 ========================= ==================================================
 Item                      Figure
 ========================= ==================================================
-context macro             8.36 x 28.0 um = 234.1 um2, 20 of them
+context macro             8.36 x 28.0 um = 234.1 um2, 10 of them
 egress macro              8.36 x 33.6 um = 280.9 um2, 24 of them
-macro area                20 x 234.1 + 24 x 280.9 = 11,423 um2
-flip-flops                about 33,000 (13,000 a lane with a pool of 6,200,
-                          7,000 shared), estimate until the first synthesis
-standard-cell area        18,000 to 21,000 um2 after repair, estimate until
-                          the first synthesis
-core at 62% utilization   (19,000 + 11,423) / 0.62 = about 49,000 um2
-outline                   about 252 x 194 um (1.3 to 1, long east-west)
+macro area                10 x 234.1 + 24 x 280.9 = 9,082 um2
+cells                     154,452, of them 28,084 registers (run synth-l1)
+standard-cell area        23,127 um2, flip-flops counted at the size of
+                          their scan versions (run place-l1)
+core at 62% utilization   (23,127 + 9,082) / 0.62 = 51,951 um2
+outline                   259.90 x 200.07 um, ratio 1.30, long east-west.
+                          Rounding to the site and row grid gives 61.9%
+                          (run place-l1)
+placed utilization        64.0% after global and detailed placement
+                          (run place-l1)
 ========================= ==================================================
 
-Lane 0 occupies the northern half of the core and lane 1 the southern half,
-each the mirror of the other about the horizontal centre line. Data flows from
-west to east. Each lane's ten context macros stand in four columns (3, 3, 2, 2)
-just east of its slot pins, with their pin edges facing the context and
-write-back registers. A column of three is 84 um high in a half core of 97 um,
-which leaves 13 um for halos and the channel at the centre line. The lane
-logic fills the middle third.
+Data flows from west to east. The ten context macros stand in four columns
+(3, 3, 2, 2) near the west edge, west of the lane logic, and are centred
+vertically on the slot pins. A column of three is 92 um high with its gaps, in
+a core of 200 um. The 24 egress macros stand in five columns in the eastern
+third, five to a row and in client order from north to south, so that each
+client lies near its tile's output pins. The outer rows are flush with the
+core edges, and a column of five is 168 um high. Macros are placed by query,
+in R0, MX, MY or R180 only, on the manufacturing grid and with halos for pin
+access. With ``LANES`` = 2 the second lane's context macros mirror the first
+about the horizontal centre line.
 
-The 24 egress macros stand in five columns of five in the eastern third,
-clients 0 to 7 in the north, near their tile's output pins. A column is 168 um
-high in a core of 194 um. The register engine, counters and status registers
-sit at the south edge under lane 1. Macros are placed by query, in R0, MX, MY
-or R180 only, on the manufacturing grid and with halos for pin access. Lane 1
-uses MX for its mirror.
-
-The slot pins are on the west edge (lane 0 north of lane 1). The tile outputs
-are on the east edge in client order from north to south, each tile clock and
-reset in the middle of its tile's pins. The management, status, scan and
-``reg_clk`` pins are on the south edge, and ``core_clk`` is in the middle of
-the north edge.
+The slot pins are on the west edge. The tile outputs are on the east edge in
+client order from north to south, each tile clock and reset in the middle of
+its tile's pins. The management, status, scan and ``reg_clk`` pins are on the
+south edge, and ``core_clk`` and its reset are in the middle of the north edge.
 
 The power grid has M1 and M2 rails, M5 and M6 straps over the core and over
 the macros' M4 pins, M7 straps and supply pins on M8. Static IR drop must stay
@@ -536,7 +612,7 @@ arrival at every corner.
 Skew schedule
 ~~~~~~~~~~~~~
 
-The scheduled endpoints are the clock pins of the 44 macros on ``core_clk``:
+The scheduled endpoints are the clock pins of the 34 macros on ``core_clk``:
 both clock pins of each context macro (one net) and the write clock of each
 egress macro. They are kept out of the balanced sinks and hung on tree nets one
 or two buffer levels above the register leaves, and leaf buffers trim them
@@ -546,7 +622,7 @@ adds 24 to 45 ps, which would turn an early offset late.
 ============================= ========= ========= =============================
 Endpoints                     SS        FF        Reason
 ============================= ========= ========= =============================
-context macros, 20 (40 pins)  -70 ps    -35 ps    read data (240 ps with the
+context macros, 10 (20 pins)  -70 ps    -35 ps    read data (240 ps with the
                                                   derate) reaches the bypass
                                                   sooner. 50 ps macro hold
 egress macros, write clock,   -70 ps    -35 ps    50 ps macro hold with few
@@ -559,7 +635,8 @@ within the 100 ps allowed. Buffer delay at FF is about half that at SS, so one
 figure cannot serve both corners. The write paths start from registers beside
 the macros, so they can spare the 70 ps. The tile and register trees are small
 and built for slew, and the egress read inputs on the tile clocks get hold
-cells (about 192 inputs).
+cells (about 192 inputs). No clock tree has been built yet, so none of these
+offsets is measured.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -586,6 +663,7 @@ analysis. The shift mode ``shift`` holds both high, and only ``scan_clk`` is
 defined. Every flip-flop is a scan flop. There are 24 chains: 20 in the core
 domain and one in each tile domain and in the register domain. The chains are
 stitched by placement after the first global placement, and no chain ends on
-the first stage of a synchronizer. The scan ports stand in the RTL from the
-start, with outputs tied low until the chains are stitched, so that the RTL,
-the abstract and the timing model agree.
+the first stage of a synchronizer. Run place-l1 stitched the 24 chains over
+the 28,084 flops. The scan ports stand in the RTL from the start, with outputs
+tied low until the chains are stitched, so that the RTL, the abstract and the
+timing model agree.
