@@ -97,15 +97,24 @@
     "top": "gfpt_demap_tb",
     "files": [
       "tb/gfpt_line_pkg.sv",
-      "tb/gfpt_client_source.sv",
       "tb/gfpt_client_checker.sv",
+      "tb/gfpt_client_source.sv",
       "tb/gfpt_demap_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=pool +seed=2",
+      "+test=ppm +seed=3",
+      "+test=correct +seed=4",
+      "+test=pooldrop +seed=5",
+      "+test=distance +seed=6",
+      "+test=provision +seed=7",
+      "+test=delineation +seed=8",
+      "+test=resets +seed=9 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",
