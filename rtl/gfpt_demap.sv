@@ -224,26 +224,15 @@ module gfpt_demap
     );
   end
 
-  // channel pipeline stage
-  // the pools sit mid-die and the egress macros in the east third, so the
-  // channel buses are registered once on the way; the discard pulse is
-  // delayed with them to meet the groups that left the pool before it
-  always_ff @(posedge core_clk_root) begin
-    if (core_rst) begin
-      ch_valid       <= '0;
-      egress_discard <= '0;
-    end else begin
-      ch_valid       <= pool_ch_valid;
-      egress_discard <= client_discard;
-    end
-  end
-
-  always_ff @(posedge core_clk_root) begin
-    ch_client     <= pool_ch_client;
-    ch_chars      <= pool_ch_chars;
-    ch_char_valid <= pool_ch_char_valid;
-    ch_last       <= pool_ch_last;
-  end
+  // channel buses
+  // the pool's channel registers drive the packers directly, because a register
+  // stage here would put a superblock that starts with pads over the latency budget
+  assign ch_valid       = pool_ch_valid;
+  assign ch_client      = pool_ch_client;
+  assign ch_chars       = pool_ch_chars;
+  assign ch_char_valid  = pool_ch_char_valid;
+  assign ch_last        = pool_ch_last;
+  assign egress_discard = client_discard;
 
   // client egress, eight clients a tile
   logic [2:0]   tile_clk;
