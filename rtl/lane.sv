@@ -41,32 +41,50 @@ module lane #(
   localparam int DISTANCE_LSB = 574;
   localparam int PHASE_LSB = 591;
   localparam int FILL_LSB = 594;
-  localparam int TAIL_LSB = 601;
-  localparam int HERE_BIT = 625;
+  localparam int ENTRY_LSB = 601;
+  localparam int CLASS_LSB = 617;
 
   // IN: port registers
+  // the client id and valid are registered in three copies (pipeline and bypass compares, macro read,
+  // fresh flags and tail stores), and the last three bytes in a second copy for the tail stores, to
+  // keep the load of each port register low
   logic         in_valid;
+  logic         in_valid_read;
+  logic         in_valid_flag;
   logic [4:0]   in_client;
+  logic [4:0]   in_client_read;
+  logic [4:0]   in_client_flag;
   logic [127:0] in_data;
+  logic [23:0]  in_tail;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
+      in_valid_read <= 1'b0;
+      in_valid_flag <= 1'b0;
     end else begin
       in_valid <= slot_valid;
+      in_valid_read <= slot_valid;
+      in_valid_flag <= slot_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     in_client <= slot_client;
+    in_client_read <= slot_client;
+    in_client_flag <= slot_client;
     in_data <= slot_data;
+    in_tail <= slot_data[23:0];
   end
 
   // RD: accept, context read, distance to earlier words of the client, in-word header checks
-  logic              in_known;
-  logic              in_enabled;
-  logic              in_bound;
+  logic [23:0]       in_bound;
+  logic [23:0]       in_match;
+  logic [23:0]       in_match_read;
+  logic [23:0]       in_match_flag;
+  logic [23:0]       in_taken;
   logic              in_accept;
+  logic              in_read;
   logic [7:0]        in_upi;
   logic              in_fresh;
   logic [4:1]        in_near;
@@ -83,27 +101,28 @@ module lane #(
   logic [4:0]        as_client;
   logic              bank_valid;
   logic [4:0]        bank_client;
+  logic [7:0]        as_upi;
 
   // the frame part of the bank is forwarded inside the context block
   /* verilator lint_off UNUSEDSIGNAL */
   logic [639:0]      bank_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // client decode, one for each copy of the client id
   always_comb begin
-    in_enabled = 1'b0;
-    in_bound = 1'b0;
     in_upi = '0;
     for (int c = 0; c < 24; c++) begin
-      if (in_client == 5'(c)) begin
-        in_enabled = client_enable[c];
-        in_bound = client_lane[c] == LANE_ID[0];
-        in_upi = client_upi[8 * c +: 8];
-      end
+      in_bound[c] = client_enable[c] && client_lane[c] == LANE_ID[0];
+      in_match[c] = in_client == 5'(c);
+      in_match_read[c] = in_client_read == 5'(c);
+      in_match_flag[c] = in_client_flag == 5'(c);
+      in_taken[c] = in_valid_flag && in_match_flag[c] && in_bound[c];
+      in_upi = in_upi | (in_match_flag[c] ? client_upi[8 * c +: 8] : 8'h00);
     end
   end
 
-  assign in_known = in_client < 5'd24;
-  assign in_accept = in_valid && in_known && in_enabled && in_bound;
+  assign in_accept = in_valid && |(in_match & in_bound);
+  assign in_read = in_valid_read && |(in_match_read & in_bound);
   assign in_near[1] = cx_valid && cx_client == in_client;
   assign in_near[2] = up_valid && up_client == in_client;
   assign in_near[3] = as_valid && as_client == in_client;
@@ -127,8 +146,7 @@ module lane #(
 
   logic [127:0]      cx_data;
   logic [7:0]        cx_upi;
-  logic              cx_fresh;
-  logic [4:1]        cx_near;
+  logic [2:1]        cx_near;
   logic [15:3]       cx_ok;
   logic [15:3]       cx_single;
   logic [15:3][15:0] cx_successor;
@@ -146,8 +164,7 @@ module lane #(
     cx_client <= in_client;
     cx_data <= in_data;
     cx_upi <= in_upi;
-    cx_fresh <= in_fresh;
-    cx_near <= in_fresh ? 4'b0000 : in_near;
+    cx_near <= in_fresh ? 2'b00 : in_near[2:1];
     cx_ok <= in_ok;
     cx_single <= in_single;
     cx_successor <= in_successor;
@@ -169,28 +186,35 @@ module lane #(
   logic [2:0][31:0]  cx_edge_header;
   logic              as_write_valid;
   logic [639:0]      as_write_word;
+  logic              as_check;
+  logic [31:0]       as_check_type;
 
   lane_context u_context (
     .clk            (clk),
     .rst            (rst),
     .fresh_set      (fresh_set),
-    .read_valid     (in_accept),
-    .read_client    (in_client),
+    .read_valid     (in_read),
+    .read_client    (in_client_read),
+    .read_match     (in_match_flag),
+    .read_taken     (in_taken),
+    .read_near      (in_near),
+    .read_tail      (in_tail),
     .read_fresh     (in_fresh),
-    .select_fresh   (cx_fresh),
-    .select_near    (cx_near),
+    .context_tail   (cx_tail),
     .near_one_frame (up_next_frame),
     .near_two_frame (as_frame),
     .context_word   (cx_context),
     .write_valid    (as_write_valid),
     .write_client   (as_client),
     .write_word     (as_write_word),
+    .write_check    (as_check),
+    .write_type     (as_check_type),
+    .write_upi      (as_upi),
     .bank_valid     (bank_valid),
     .bank_client    (bank_client),
     .bank_word      (bank_word)
   );
 
-  assign cx_tail = cx_context[TAIL_LSB +: 24];
   assign cx_edge_header[0] = {cx_tail, cx_data[127:120]};
   assign cx_edge_header[1] = {cx_tail[15:0], cx_data[127:112]};
   assign cx_edge_header[2] = {cx_tail[7:0], cx_data[127:104]};
@@ -249,7 +273,10 @@ module lane #(
   logic [127:0]      up_data;
   logic [7:0]        up_upi;
   logic [2:1]        up_near;
+  // the here flag (bit 625) stays in the frame state, but the select reads it only through the class bits
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [625:0]      up_context;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:3]       up_ok;
   logic [15:3][1:0]  up_sync_mode;
   logic [15:3][16:0] up_sync_distance;
@@ -304,6 +331,8 @@ module lane #(
   // UP: delineation, frame position, fill and byte classes
   logic [1:0]       up_next_mode;
   logic [16:0]      up_next_distance;
+  logic [15:0]      up_next_entry;
+  logic [3:0]       up_next_class;
   logic             up_next_here;
   logic [2:0]       up_next_phase;
   logic [6:0]       up_next_fill;
@@ -320,15 +349,16 @@ module lane #(
   logic             up_open_accept;
   logic             up_open_check;
   logic [15:0]      up_open_shift;
-  logic [16:0]      up_open_history;
-  logic [16:0]      up_payload_count;
+  logic [4:0]       up_payload_before;
+  logic [4:0]       up_payload_total;
   logic [15:0][3:0] up_rank;
   logic [571:0]     up_segment;
 
   lane_delineate u_delineate (
     .mode           (up_context[MODE_LSB +: 2]),
     .distance       (up_context[DISTANCE_LSB +: 17]),
-    .here           (up_context[HERE_BIT]),
+    .entry          (up_context[ENTRY_LSB +: 16]),
+    .state_class    (up_context[CLASS_LSB +: 4]),
     .phase          (up_context[PHASE_LSB +: 3]),
     .fill           (up_context[FILL_LSB +: 7]),
     .ok             (up_ok),
@@ -350,6 +380,8 @@ module lane #(
     .edge_exit      (up_edge_exit),
     .next_mode      (up_next_mode),
     .next_distance  (up_next_distance),
+    .next_entry     (up_next_entry),
+    .next_class     (up_next_class),
     .next_here      (up_next_here),
     .next_phase     (up_next_phase),
     .next_fill      (up_next_fill),
@@ -366,12 +398,14 @@ module lane #(
     .open_accept    (up_open_accept),
     .open_check     (up_open_check),
     .open_shift     (up_open_shift),
-    .open_history   (up_open_history),
-    .payload_count  (up_payload_count),
+    .payload_before (up_payload_before),
+    .payload_total  (up_payload_total),
     .rank           (up_rank)
   );
 
-  assign up_next_frame = {14'd0, up_next_here, up_data[23:0], up_next_fill, up_next_phase, up_next_distance, up_next_mode};
+  // the frame state carries the entry offset (distance mod 16) and the class of mode and here flag as
+  // one-hot bits beside their binary forms, so that the select at UP needs no decode
+  assign up_next_frame = {14'd0, up_next_here, 4'd0, up_next_class, up_next_entry, up_next_fill, up_next_phase, up_next_distance, up_next_mode};
 
   // the superblock part of a word two slots ahead is in the write-back bank now
   assign up_segment = up_near[2] ? bank_word[571:0] : up_context[571:0];
@@ -400,8 +434,7 @@ module lane #(
   end
 
   logic [127:0]     as_data;
-  logic [7:0]       as_upi;
-  logic             as_near;
+  logic [17:0]      as_near;
   logic [571:0]     as_segment;
   logic [2:0]       as_phase;
   logic [15:0]      as_header;
@@ -415,8 +448,8 @@ module lane #(
   logic             as_open_accept;
   logic             as_open_check;
   logic [15:0]      as_open_shift;
-  logic [16:0]      as_open_history;
-  logic [16:0]      as_payload_count;
+  logic [4:0]       as_payload_before;
+  logic [4:0]       as_payload_total;
   logic [15:0][3:0] as_rank;
 
   always_ff @(posedge clk) begin
@@ -431,7 +464,7 @@ module lane #(
     as_client <= up_client;
     as_data <= up_data;
     as_upi <= up_upi;
-    as_near <= up_near[1];
+    as_near <= {18{up_near[1]}};
     as_frame <= up_next_frame;
     as_segment <= up_segment;
     as_phase <= up_context[PHASE_LSB +: 3];
@@ -446,8 +479,8 @@ module lane #(
     as_open_accept <= up_open_accept;
     as_open_check <= up_open_check;
     as_open_shift <= up_open_shift;
-    as_open_history <= up_open_history;
-    as_payload_count <= up_payload_count;
+    as_payload_before <= up_payload_before;
+    as_payload_total <= up_payload_total;
     as_rank <= up_rank;
   end
 
@@ -459,8 +492,13 @@ module lane #(
   logic         as_done;
   logic [535:0] as_done_block;
 
-  // the word one slot ahead has just left this stage
-  assign as_current = as_near ? bank_word[571:0] : as_segment;
+  // the word one slot ahead has just left this stage; the select lies on the superblock loop, so it
+  // is held in one copy for every 32 bits
+  always_comb begin
+    for (int b = 0; b < 572; b++) begin
+      as_current[b] = as_near[b / 32] ? bank_word[b] : as_segment[b];
+    end
+  end
 
   lane_assemble u_assemble (
     .data           (as_data),
@@ -468,7 +506,6 @@ module lane #(
     .state          (as_current[STATE_LSB +: 43]),
     .discard        (as_current[DISCARD_BIT]),
     .phase          (as_phase),
-    .upi            (as_upi),
     .header         (as_header),
     .continuing     (as_continuing),
     .continue_data  (as_continue_data),
@@ -480,12 +517,14 @@ module lane #(
     .open_accept    (as_open_accept),
     .open_check     (as_open_check),
     .open_shift     (as_open_shift),
-    .open_history   (as_open_history),
-    .payload_count  (as_payload_count),
+    .payload_before (as_payload_before),
+    .payload_total  (as_payload_total),
     .rank           (as_rank),
     .next_partial   (as_next_partial),
     .next_state     (as_next_state),
     .next_discard   (as_next_discard),
+    .check          (as_check),
+    .check_type     (as_check_type),
     .done           (as_done),
     .done_block     (as_done_block)
   );

@@ -4,7 +4,6 @@ module lane_assemble (
   input  logic [42:0]       state,
   input  logic              discard,
   input  logic [2:0]        phase,
-  input  logic [7:0]        upi,
 
   input  logic [15:0]       header,
   input  logic              continuing,
@@ -17,13 +16,15 @@ module lane_assemble (
   input  logic              open_accept,
   input  logic              open_check,
   input  logic [15:0]       open_shift,
-  input  logic [16:0]       open_history,
-  input  logic [16:0]       payload_count,
+  input  logic [4:0]        payload_before,
+  input  logic [4:0]        payload_total,
   input  logic [15:0][3:0]  rank,
 
   output logic [527:0]      next_partial,
   output logic [42:0]       next_state,
   output logic              next_discard,
+  output logic              check,
+  output logic [31:0]       check_type,
   output logic              done,
   output logic [535:0]      done_block
 );
@@ -75,10 +76,10 @@ module lane_assemble (
       end_history[i] = '0;
       open_start[i] = '0;
       for (int n = 0; n < 17; n++) begin
-        if (payload_count[n]) begin
+        if (payload_total == 5'(n)) begin
           end_history[i] = end_history[i] | stream[n + i];
         end
-        if (open_history[n]) begin
+        if (payload_before == 5'(n)) begin
           open_start[i] = open_start[i] | stream[n + i];
         end
       end
@@ -117,13 +118,9 @@ module lane_assemble (
     end
   end
 
-  // payload header checks
+  // payload header bytes, checked beside the write-back bank
   logic [31:0] continue_type;
   logic [31:0] open_type;
-  logic        continue_hec_ok;
-  logic        open_hec_ok;
-  logic        continue_bad;
-  logic        open_bad;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -135,33 +132,6 @@ module lane_assemble (
       open_type[31 - 8 * i -: 8] = open_plain[i];
     end
   end
-
-  // the tHEC is checked only, never corrected
-  /* verilator lint_off PINCONNECTEMPTY */
-  lane_hec #(
-    .SCRAMBLE (32'h00000000),
-    .CORRECT  (1'b0)
-  ) u_continue_hec (
-    .header (continue_type),
-    .ok     (continue_hec_ok),
-    .single (),
-    .value  ()
-  );
-
-  lane_hec #(
-    .SCRAMBLE (32'h00000000),
-    .CORRECT  (1'b0)
-  ) u_open_hec (
-    .header (open_type),
-    .ok     (open_hec_ok),
-    .single (),
-    .value  ()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  // client data frames only: PTI 000, EXI 0000 and the expected UPI
-  assign continue_bad = !continue_hec_ok || continue_type[31:29] != 3'b000 || continue_type[27:24] != 4'h0 || continue_type[23:16] != upi;
-  assign open_bad = !open_hec_ok || open_type[31:29] != 3'b000 || open_type[27:24] != 4'h0 || open_type[23:16] != upi;
 
   // superblock placement at the fill
   logic [7:0] ring [67];
@@ -200,15 +170,20 @@ module lane_assemble (
     end
   end
 
+  // a failed payload header check is added to the discard flag beside the bank
   always_comb begin
     if (open) begin
-      next_discard = !open_accept || (open_check && open_bad);
-    end else if (continuing && continue_check) begin
-      next_discard = discard || continue_bad;
+      next_discard = !open_accept;
+      check = open_check;
+      check_type = open_type;
     end else if (continuing) begin
       next_discard = discard;
+      check = continue_check;
+      check_type = continue_type;
     end else begin
       next_discard = 1'b1;
+      check = 1'b0;
+      check_type = continue_type;
     end
   end
 

@@ -41,144 +41,139 @@ module lane_chain (
     return bytes;
   endfunction
 
+  // per candidate: a chain goes on from a good header with a successor in the word
   logic [15:3]       good;
-  logic [15:3][15:0] reach_one;
-  logic [15:3][15:0] reach_two;
-  logic [15:3][15:0] reach_four;
+  logic [15:3]       more;
+  logic [15:3][15:0] end_bytes;
 
-  // candidates reached in sync, by repeated squaring of the successor relation
   always_comb begin
     for (int c = 3; c < 16; c++) begin
       good[c] = ok[c] || single[c];
-      reach_one[c] = (16'h0001 << c) | (good[c] ? successor[c] : 16'h0000);
+      more[c] = good[c] && |successor[c];
+      end_bytes[c] = good[c] ? straddle(exit_distance[c]) : onward(c);
+    end
+  end
+
+  // end of the chain and the candidates on it, by pointer doubling; successors lie at least
+  // four bytes on, so three hops reach the end of any chain in the word
+  logic [15:3][15:0] end_one;
+  logic [15:3][15:0] end_two;
+  logic [15:3][15:0] end_four;
+  logic [15:3][15:0] path_one;
+  logic [15:3][15:0] path_two;
+  logic [15:3][15:0] path_four;
+
+  always_comb begin
+    for (int c = 3; c < 16; c++) begin
+      end_one[c] = more[c] ? successor[c] : 16'h0001 << c;
+      path_one[c] = (16'h0001 << c) | (more[c] ? successor[c] : 16'h0000);
     end
     for (int c = 3; c < 16; c++) begin
-      reach_two[c] = '0;
+      end_two[c] = '0;
+      path_two[c] = path_one[c];
       for (int j = 3; j < 16; j++) begin
-        if (reach_one[c][j]) begin
-          reach_two[c] = reach_two[c] | reach_one[j];
+        if (end_one[c][j]) begin
+          end_two[c] = end_two[c] | end_one[j];
+          path_two[c] = path_two[c] | path_one[j];
         end
       end
     end
     for (int c = 3; c < 16; c++) begin
-      reach_four[c] = '0;
+      end_four[c] = '0;
+      path_four[c] = path_two[c];
       for (int j = 3; j < 16; j++) begin
-        if (reach_two[c][j]) begin
-          reach_four[c] = reach_four[c] | reach_two[j];
+        if (end_two[c][j]) begin
+          end_four[c] = end_four[c] | end_two[j];
+          path_four[c] = path_four[c] | path_two[j];
         end
       end
     end
   end
 
   // outcome of each sync chain, taken at its last candidate
+  // every candidate on the chain that was not correct as received (corrected, or the failed last one)
+  // counts one error; the candidates of a chain lie at least four bytes apart, so each group of four
+  // holds at most one of them and the count adds four group flags
   always_comb begin
     for (int n = 3; n < 16; n++) begin
-      logic [15:0] final_one;
       logic [3:0]  last;
       logic        failed;
       logic [16:0] distance;
-      logic [2:0]  count;
       logic [15:0] header;
-      for (int c = 0; c < 16; c++) begin
-        final_one[c] = reach_four[n][c] && (reach_four[n] >> (c + 1)) == 16'h0000;
-      end
+      logic [3:0]  group_error;
       last = '0;
       failed = 1'b0;
       distance = '0;
-      for (int c = 3; c < 16; c++) begin
-        last = last | (final_one[c] ? 4'(c) : 4'd0);
-        failed = failed | (final_one[c] && !good[c]);
-        distance = distance | (final_one[c] ? exit_distance[c] : 17'd0);
-      end
-      count = {2'b00, failed};
       header = '0;
+      group_error = '0;
       for (int c = 3; c < 16; c++) begin
-        if (reach_four[n][c] && single[c]) begin
-          count = count + 3'd1;
-        end
-        if (reach_four[n][c] && good[c]) begin
-          header = header | window(c);
-        end
-      end
-
-      // the descrambler skips the bytes after a failed check
-      if (failed) begin
-        header = header | onward(32'(last));
-      end else begin
-        header = header | straddle(distance);
+        last = last | (end_four[n][c] ? 4'(c) : 4'd0);
+        failed = failed | (end_four[n][c] && !good[c]);
+        distance = distance | ((end_four[n][c] && good[c]) ? exit_distance[c] : 17'd0);
+        header = header | (end_four[n][c] ? end_bytes[c] : 16'h0000);
+        header = header | ((path_four[n][c] && good[c]) ? window(c) : 16'h0000);
+        group_error[(c - 3) / 4] = group_error[(c - 3) / 4] | (path_four[n][c] && !ok[c]);
       end
       sync_mode[n] = failed ? HUNT : SYNC;
-      sync_distance[n] = failed ? 17'd0 : distance;
-      sync_errors[n] = count;
+      sync_distance[n] = distance;
+      sync_errors[n] = 3'(group_error[0]) + 3'(group_error[1]) + 3'(group_error[2]) + 3'(group_error[3]);
       sync_lost[n] = failed;
       sync_header[n] = header;
       sync_last[n] = last;
     end
   end
 
-  // a header found in hunt at n, then the presync check at its successor
-  logic [15:3][1:0]  found_mode;
-  logic [15:3][16:0] found_distance;
-  logic [15:3][2:0]  found_errors;
-  logic [15:3]       found_lost;
-  logic [15:3][15:0] found_header;
-  logic [15:3][3:0]  found_last;
-
-  always_comb begin
-    for (int n = 3; n < 16; n++) begin
-      logic pass;
-      pass = 1'b0;
-      if (|successor[n]) begin
-        found_mode[n] = HUNT;
-        found_distance[n] = '0;
-        found_errors[n] = '0;
-        found_lost[n] = 1'b0;
-        found_header[n] = window(n);
-        found_last[n] = '0;
-        for (int m = 3; m < 16; m++) begin
-          pass = successor[n][m] && ok[m];
-          found_mode[n] = found_mode[n] | (pass ? sync_mode[m] : 2'd0);
-          found_distance[n] = found_distance[n] | (pass ? sync_distance[m] : 17'd0);
-          found_errors[n] = found_errors[n] | (pass ? sync_errors[m] : 3'd0);
-          found_lost[n] = found_lost[n] | (pass && sync_lost[m]);
-          found_last[n] = found_last[n] | (pass ? sync_last[m] : 4'd0);
-          if (pass) begin
-            found_header[n] = found_header[n] | sync_header[m];
-          end else if (successor[n][m]) begin
-            found_header[n] = found_header[n] | onward(m);
-          end
-        end
-      end else begin
-        found_mode[n] = PRESYNC;
-        found_distance[n] = exit_distance[n];
-        found_errors[n] = '0;
-        found_lost[n] = 1'b0;
-        found_header[n] = window(n) | straddle(exit_distance[n]);
-        found_last[n] = 4'(n);
-      end
-    end
-  end
-
-  // the first correct header from byte 0 on
+  // hunt: the first correct header from byte 0 on, then the presync check at its successor
   logic [15:3] first;
+  logic [15:0] target;
+  logic [15:0] pass;
+  logic        found;
+  logic        checked;
+  logic        passed;
+  logic [16:0] first_distance;
+  logic [15:0] first_bytes;
+  logic [3:0]  first_last;
+  logic [15:0] target_bytes;
 
   always_comb begin
+    target = '0;
+    first_distance = '0;
+    first_bytes = '0;
+    first_last = '0;
     for (int n = 3; n < 16; n++) begin
       first[n] = ok[n] && (ok & ~(13'h1FFF << (n - 3))) == 13'h0000;
+      target = target | (first[n] ? successor[n] : 16'h0000);
+      first_distance = first_distance | (first[n] ? exit_distance[n] : 17'd0);
+      first_bytes = first_bytes | (first[n] ? 16'((32'h00000001 << (n + 1)) - 32'h00000001) : 16'h0000);
+      first_last = first_last | (first[n] ? 4'(n) : 4'd0);
     end
-    hunt_mode = HUNT;
-    hunt_distance = '0;
+    found = |ok;
+    checked = |target;
+    target_bytes = '0;
+    for (int m = 3; m < 16; m++) begin
+      pass[m] = target[m] && ok[m];
+      target_bytes = target_bytes | (target[m] ? onward(m) : 16'h0000);
+    end
+    for (int m = 0; m < 3; m++) begin
+      pass[m] = 1'b0;
+    end
+    passed = |pass;
+  end
+
+  always_comb begin
+    hunt_mode = (found && !checked) ? PRESYNC : HUNT;
+    hunt_distance = (found && !checked) ? first_distance : 17'd0;
     hunt_errors = '0;
     hunt_lost = 1'b0;
-    hunt_header = (|ok) ? 16'h0000 : 16'hFFFF;
-    hunt_last = '0;
-    for (int n = 3; n < 16; n++) begin
-      hunt_mode = hunt_mode | (first[n] ? found_mode[n] : 2'd0);
-      hunt_distance = hunt_distance | (first[n] ? found_distance[n] : 17'd0);
-      hunt_errors = hunt_errors | (first[n] ? found_errors[n] : 3'd0);
-      hunt_lost = hunt_lost | (first[n] && found_lost[n]);
-      hunt_header = hunt_header | (first[n] ? (found_header[n] | ~onward(n)) : 16'h0000);
-      hunt_last = hunt_last | (first[n] ? found_last[n] : 4'd0);
+    hunt_last = (found && !checked) ? first_last : 4'd0;
+    hunt_header = !found ? 16'hFFFF : first_bytes | (!checked ? straddle(first_distance) : (passed ? 16'h0000 : target_bytes));
+    for (int m = 3; m < 16; m++) begin
+      hunt_mode = hunt_mode | (pass[m] ? sync_mode[m] : 2'd0);
+      hunt_distance = hunt_distance | (pass[m] ? sync_distance[m] : 17'd0);
+      hunt_errors = hunt_errors | (pass[m] ? sync_errors[m] : 3'd0);
+      hunt_lost = hunt_lost | (pass[m] && sync_lost[m]);
+      hunt_last = hunt_last | (pass[m] ? sync_last[m] : 4'd0);
+      hunt_header = hunt_header | (pass[m] ? sync_header[m] : 16'h0000);
     end
   end
 

@@ -2,7 +2,8 @@ module lane_delineate (
   // frame part of the context
   input  logic [1:0]         mode,
   input  logic [16:0]        distance,
-  input  logic               here,
+  input  logic [15:0]        entry,
+  input  logic [3:0]         state_class,
   input  logic [2:0]         phase,
   input  logic [6:0]         fill,
 
@@ -30,6 +31,8 @@ module lane_delineate (
   // new frame part
   output logic [1:0]         next_mode,
   output logic [16:0]        next_distance,
+  output logic [15:0]        next_entry,
+  output logic [3:0]         next_class,
   output logic               next_here,
   output logic [2:0]         next_phase,
   output logic [6:0]         next_fill,
@@ -50,8 +53,8 @@ module lane_delineate (
   output logic               open_accept,
   output logic               open_check,
   output logic [15:0]        open_shift,
-  output logic [16:0]        open_history,
-  output logic [16:0]        payload_count,
+  output logic [4:0]         payload_before,
+  output logic [4:0]         payload_total,
   output logic [15:0][3:0]   rank
 );
 
@@ -71,6 +74,15 @@ module lane_delineate (
     logic [15:0] bytes;
     bytes = (gap < 17'd3) ? 16'hFFFF << (17'd13 + gap) : 16'h0000;
     return bytes;
+  endfunction
+
+  function automatic logic [3:0] classify(input logic [1:0] state, input logic near);
+    logic [3:0] flags;
+    flags[0] = state != PRESYNC && state != SYNC;
+    flags[1] = (state == PRESYNC || state == SYNC) && !near;
+    flags[2] = state == SYNC && near;
+    flags[3] = state == PRESYNC && near;
+    return flags;
   endfunction
 
   // outcomes that start at a candidate completed with the tail
@@ -239,74 +251,125 @@ module lane_delineate (
   end
 
   // one select by the entry state
+  logic        is_sync;
   logic        in_hunt;
   logic        no_header;
-  logic [3:0]  entry;
   logic [15:0] take;
   logic [15:0] entry_ok;
+  logic        quiet;
+  logic [15:0] quiet_header;
   logic [16:0] distance_left;
   logic [6:0]  fill_word;
   logic [6:0]  fill_left;
+
+  // the class bits are hunt, no header in this word, header expected in sync and header expected in presync
+  assign is_sync = mode == SYNC;
+  assign in_hunt = state_class[0];
+  assign no_header = state_class[1];
+  assign distance_left = distance - 17'd16;
+  assign fill_word = (fill >= 7'd51) ? fill - 7'd51 : fill + 7'd16;
+  assign fill_left = (phase < 3'd4) ? 7'd12 + 7'(phase) : fill_word;
+  assign entry_ok = {ok, edge_ok};
+
+  // a failed presync check leaves the bytes from that header on unused
+  always_comb begin
+    quiet_header = '0;
+    for (int e = 0; e < 16; e++) begin
+      take[e] = entry[e] && (state_class[2] || (state_class[3] && entry_ok[e]));
+      quiet_header = quiet_header | (entry[e] ? onward(e) : 16'h0000);
+    end
+  end
+
+  assign quiet = state_class[3] && !(|(entry & entry_ok));
+
+  // flags of each source, ahead of the select
+  logic [15:0]       source_open;
+  logic [15:0]       source_accept;
+  logic [15:0]       source_check;
+  logic [15:0]       source_here;
+  logic [15:0][15:0] source_entry;
+  logic [15:0][3:0]  source_class;
+  logic [15:0]       all_hunt_entry;
+  logic [3:0]        all_hunt_class;
+  logic              all_hunt_open;
+  logic              all_hunt_accept;
+  logic              all_hunt_check;
+  logic              all_hunt_here;
+  logic [3:0]        gap_class;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      source_open[e] = source_mode[e] != HUNT;
+      source_accept[e] = source_mode[e] == SYNC;
+      source_check[e] = source_last[e] <= 4'd11;
+      source_here[e] = source_distance[e] < 17'd16;
+      source_entry[e] = 16'h0001 << source_distance[e][3:0];
+      source_class[e] = classify(source_mode[e], source_here[e]);
+    end
+  end
+
+  assign all_hunt_entry = 16'h0001 << all_hunt_distance[3:0];
+  assign all_hunt_open = all_hunt_mode != HUNT;
+  assign all_hunt_accept = all_hunt_mode == SYNC;
+  assign all_hunt_check = all_hunt_last <= 4'd11;
+  assign all_hunt_here = all_hunt_distance < 17'd16;
+  assign all_hunt_class = classify(all_hunt_mode, all_hunt_here);
+  assign gap_class = classify(mode, distance < 17'd32);
+
+  // the selects are exclusive, so the select is a plain and-or
   logic [1:0]  pick_mode;
   logic [16:0] pick_distance;
+  logic [15:0] pick_entry;
+  logic [3:0]  pick_class;
   logic [2:0]  pick_errors;
   logic        pick_lost;
   logic [15:0] pick_header;
   logic [3:0]  pick_last;
   logic [9:0]  pick_state;
   logic        pick_here;
-
-  assign in_hunt = mode != PRESYNC && mode != SYNC;
-  // here is distance < 16, kept beside the distance to keep the compare out of the loop
-  assign no_header = !in_hunt && !here;
-  assign entry = distance[3:0];
-  assign distance_left = distance - 17'd16;
-  assign fill_word = (fill >= 7'd51) ? fill - 7'd51 : fill + 7'd16;
-  assign fill_left = (phase < 3'd4) ? 7'd12 + 7'(phase) : fill_word;
-  assign entry_ok = {ok, edge_ok};
+  logic        pick_open;
+  logic        pick_accept;
+  logic        pick_check;
 
   always_comb begin
-    for (int e = 0; e < 16; e++) begin
-      take[e] = !in_hunt && !no_header && entry == 4'(e) && (mode == SYNC || entry_ok[e]);
-    end
-  end
-
-  // the sources are exclusive, so the select is a plain and-or; a failed presync check
-  // leaves the bytes from that header on unused
-  logic        quiet;
-
-  assign quiet = !in_hunt && !no_header && take == 16'h0000;
-
-  always_comb begin
-    pick_mode = in_hunt ? all_hunt_mode : (no_header ? mode : HUNT);
-    pick_distance = in_hunt ? all_hunt_distance : (no_header ? distance_left : 17'd0);
+    pick_mode = (in_hunt ? all_hunt_mode : 2'd0) | (no_header ? mode : 2'd0);
+    pick_distance = (in_hunt ? all_hunt_distance : 17'd0) | (no_header ? distance_left : 17'd0);
+    pick_entry = (in_hunt ? all_hunt_entry : 16'h0000) | (no_header ? entry : 16'h0000) | (quiet ? 16'h0001 : 16'h0000);
+    pick_class = (in_hunt ? all_hunt_class : 4'h0) | (no_header ? gap_class : 4'h0) | (quiet ? 4'h1 : 4'h0);
     pick_errors = in_hunt ? all_hunt_errors : 3'd0;
     pick_lost = in_hunt && all_hunt_lost;
-    pick_header = in_hunt ? all_hunt_header : (no_header ? straddle(distance_left) : 16'h0000);
+    pick_header = (in_hunt ? all_hunt_header : 16'h0000) | (no_header ? straddle(distance_left) : 16'h0000) | (quiet ? quiet_header : 16'h0000);
     pick_last = in_hunt ? all_hunt_last : 4'd0;
-    pick_state = in_hunt ? all_hunt_state : (no_header ? {3'd4, fill_left} : (quiet ? {3'd4, 7'd0} : 10'd0));
-    pick_here = in_hunt ? all_hunt_distance < 17'd16 : (no_header ? distance < 17'd32 : quiet);
-    if (quiet) begin
-      pick_header = onward(32'(entry));
-    end
+    pick_state = (in_hunt ? all_hunt_state : 10'd0) | (no_header ? {3'd4, fill_left} : 10'd0) | (quiet ? {3'd4, 7'd0} : 10'd0);
+    pick_here = (in_hunt && all_hunt_here) || (no_header && distance < 17'd32) || quiet;
+    pick_open = in_hunt && all_hunt_open;
+    pick_accept = (in_hunt && all_hunt_accept) || (no_header && is_sync);
+    pick_check = (in_hunt && all_hunt_check) || no_header || quiet;
     for (int e = 0; e < 16; e++) begin
       pick_mode = pick_mode | (take[e] ? source_mode[e] : 2'd0);
       pick_distance = pick_distance | (take[e] ? source_distance[e] : 17'd0);
+      pick_entry = pick_entry | (take[e] ? source_entry[e] : 16'h0000);
+      pick_class = pick_class | (take[e] ? source_class[e] : 4'h0);
       pick_errors = pick_errors | (take[e] ? source_errors[e] : 3'd0);
       pick_lost = pick_lost | (take[e] && source_lost[e]);
       pick_header = pick_header | (take[e] ? source_header[e] : 16'h0000);
       pick_last = pick_last | (take[e] ? source_last[e] : 4'd0);
       pick_state = pick_state | (take[e] ? source_state[e] : 10'd0);
-      pick_here = pick_here | (take[e] && source_distance[e] < 17'd16);
+      pick_here = pick_here | (take[e] && source_here[e]);
+      pick_open = pick_open | (take[e] && source_open[e]);
+      pick_accept = pick_accept | (take[e] && source_accept[e]);
+      pick_check = pick_check | (take[e] && source_check[e]);
     end
   end
 
   // frame state update
-  assign open = !no_header && pick_mode != HUNT;
-  assign open_accept = pick_mode == SYNC;
-  assign open_check = pick_last <= 4'd11;
+  assign open = pick_open;
+  assign open_accept = pick_accept;
+  assign open_check = pick_check;
   assign next_mode = pick_mode;
   assign next_distance = pick_distance;
+  assign next_entry = pick_entry;
+  assign next_class = pick_class;
   assign next_here = pick_here;
   assign next_phase = pick_state[9:7];
   assign next_fill = pick_state[6:0];
@@ -321,7 +384,7 @@ module lane_delineate (
   logic [6:0] rotate_amount;
 
   assign continuing = !in_hunt;
-  assign continue_end = no_header ? 5'd16 : ((entry >= 4'd3) ? 5'(entry - 4'd3) : 5'd0);
+  assign continue_end = no_header ? 5'd16 : ((distance[3:0] >= 4'd3) ? 5'(distance[3:0] - 4'd3) : 5'd0);
   assign check_bytes = (phase < 3'd4) ? 5'(3'd4 - phase) : 5'd0;
   assign continue_bytes = (continue_end > check_bytes) ? continue_end - check_bytes : 5'd0;
   assign continue_check = !in_hunt && phase < 3'd4 && continue_end >= check_bytes;
@@ -341,25 +404,35 @@ module lane_delineate (
     end
   end
 
-  // payload byte counts for the descrambler history
-  logic [4:0] payload_total;
-  logic [4:0] payload_before;
+  // payload byte counts for the descrambler history, summed by groups of four bytes
+  logic [15:0]     payload;
+  logic [15:0]     payload_early;
+  logic [3:0][2:0] group_payload;
+  logic [3:0][2:0] group_early;
+  logic [3:0][3:0] group_offset;
 
   always_comb begin
-    payload_total = '0;
-    payload_before = '0;
     for (int k = 0; k < 16; k++) begin
-      rank[k] = payload_total[3:0];
-      if (!pick_header[k]) begin
-        payload_total = payload_total + 5'd1;
-        if (5'(k) + 5'd3 < 5'(pick_last)) begin
-          payload_before = payload_before + 5'd1;
-        end
-      end
+      payload[k] = !pick_header[k];
+      payload_early[k] = payload[k] && 5'(k) + 5'd3 < 5'(pick_last);
     end
-    for (int n = 0; n < 17; n++) begin
-      payload_count[n] = payload_total == 5'(n);
-      open_history[n] = payload_before == 5'(n);
+    for (int g = 0; g < 4; g++) begin
+      group_payload[g] = 3'(payload[4 * g]) + 3'(payload[4 * g + 1]) + 3'(payload[4 * g + 2]) + 3'(payload[4 * g + 3]);
+      group_early[g] = 3'(payload_early[4 * g]) + 3'(payload_early[4 * g + 1]) + 3'(payload_early[4 * g + 2]) + 3'(payload_early[4 * g + 3]);
+    end
+    group_offset[0] = '0;
+    group_offset[1] = 4'(group_payload[0]);
+    group_offset[2] = 4'(group_payload[0]) + 4'(group_payload[1]);
+    group_offset[3] = 4'(group_payload[0]) + 4'(group_payload[1]) + 4'(group_payload[2]);
+    payload_total = (5'(group_payload[0]) + 5'(group_payload[1])) + (5'(group_payload[2]) + 5'(group_payload[3]));
+    payload_before = (5'(group_early[0]) + 5'(group_early[1])) + (5'(group_early[2]) + 5'(group_early[3]));
+    for (int k = 0; k < 16; k++) begin
+      logic [2:0] earlier;
+      earlier = '0;
+      for (int i = 4 * (k / 4); i < k; i++) begin
+        earlier = earlier + 3'(payload[i]);
+      end
+      rank[k] = group_offset[k / 4] + 4'(earlier);
     end
   end
 
