@@ -12,9 +12,19 @@ Run         Stage reached               Cells      WNS       TNS          Hold  
 synth-l2    synthesis, LANES = 2        222,166    -247      n/a          n/a     n/a       n/a    41,608 um2
 place-l2    detailed placement, L = 2   not kept   -242      -90,690      n/a     n/a       n/a    n/a
 synth-l1    synthesis, LANES = 1        154,452    -71       n/a          n/a     n/a       n/a    29,978 um2
+place-l1    detailed placement, L = 1   168,136    -74.9     -2,314       n/a     n/a       n/a    24,174 um2
+synth-l1r   synthesis, retimed lane     157,404    -8 (1)    n/a          n/a     n/a       n/a    30,401 um2
+place-l1r   detailed placement          167,115    -5.5      -12.6        n/a     n/a       n/a    24,432 um2
 ==========  ==========================  =========  ========  ===========  ======  ========  =====  ==========
 
 Synthesis slack is the synthesis tool's own layout estimate, with ideal clocks.
+(1) against the 640 ps that synthesis is given for core_clk. Placement slack
+is read after detailed placement with ideal clocks and no repair. Hold is not
+read before the clock tree. Placed cell area counts the scan flops, so it
+differs from the synthesis figure.
+
 The records:
 
 - ``first_synthesis.rst``: the first count and the choice of LANES.
+- ``lane_retiming.rst``: the placed paths of place-l1 and the lane changes
+  that took place-l1r to -5.5 ps.
