@@ -41,6 +41,10 @@ read_slang -top $top {*}$files
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# core_clk is synthesized about 70 ps tighter than its period, so that the
+# layout's wires and buffers find that margin left
+create_clock -name core_clk -period 640 [get_ports core_clk]
+
 file mkdir $out_dir/stages
 synthesize -stages $out_dir/stages
 
