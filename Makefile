@@ -14,7 +14,7 @@ PLACE_DIR := $(BUILD)/place
 LOG_DIR := $(BUILD)/logs
 
 .PHONY: all synth floorplan place cts route signoff pins picture versions FORCE
-.PHONY: ci test model-check function early floorplan-check
+.PHONY: ci test model-check function early floorplan-check four-state
 .DELETE_ON_ERROR:
 
 all: place
@@ -115,7 +115,18 @@ model-check:
 	else echo "model check fails on a wrong polynomial, as it must"; fi
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# the resets run in four states, which fails on an unknown control output after reset
+BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+FOUR_STATE_DIR := $(BUILD)/four_state
+
+four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) > $(FOUR_STATE_DIR)/files.f
+	$(call sim_run,$(FOUR_STATE_DIR)/files.f,gfpt_demap_tb,9) +test=resets +seed=9 < /dev/null > $(FOUR_STATE_DIR)/resets.log 2>&1 || (tail -20 $(FOUR_STATE_DIR)/resets.log; exit 1)
+	@grep -q "^BENCH PASS" $(FOUR_STATE_DIR)/resets.log && ! grep -q "BENCH FAIL" $(FOUR_STATE_DIR)/resets.log || (tail -20 $(FOUR_STATE_DIR)/resets.log; exit 1)
+	@echo "four-state resets run: BENCH PASS"
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_3_detail_place.def --out $(BUILD)/signoff/early
@@ -135,7 +146,7 @@ floorplan-check: place
 ci test:
 	@mkdir -p $(BUILD)
 	@passed=0; failed=0; \
-	for step in model-check function place early floorplan-check; do \
+	for step in model-check function four-state place early floorplan-check; do \
 	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
 	done; \

@@ -198,8 +198,10 @@ Integrated design
    * - The latency counted from the RTL is 13 cycles with no spare, so a start
        block whose first four characters are 65B_PAD reaches the macro at E14
      - serious
-     - open, the channel still hands out a group with no valid character
-     - test=workload (``FIGURE sb_latency_cycles``)
+     - the register stage on the channel buses was removed, so the count is
+       12 cycles and such a block reaches the macro at E13. Counted from the
+       RTL; no run measures the macro's capture
+     - count in the specification; test=workload prints only the port figure
    * - Frames of one or two superblocks from all 24 clients at full rate need
        106% and 100.3% of the one lane
      - serious

@@ -190,33 +190,34 @@ E6    CO     correction and uncorrectable flag. The superblock reaches the
 E7    PL     channel assigned to the arriving superblock
 E8    CH     first block that holds a character other than 65B_PAD loaded
 E9    CH     block decoded, first group of four characters on the channel bus
-E10   TR     channel bus registered once between the pool and the egress
-             columns
-E11   PK     group of the client selected and its valid characters packed
-E12   EN     word formed (carry, alignment, fill deletion) and 8b/10b encoded
+E10   PK     group of the client selected and its valid characters packed
+E11   EN     word formed (carry, alignment, fill deletion) and 8b/10b encoded
              into the egress write port register
-E13   WR     egress macro captures the word that holds the first character
+E12   WR     egress macro captures the word that holds the first character
 ===== ====== ==================================================================
 
 Latency
 ~~~~~~~
 
 Counted from the RTL, the first word that holds a superblock's first character
-is captured at E13. The lane takes 6 edges to the pool input, the pool 3 to the
-channel bus, the register stage in the top 1, and the packer and encoder 3 more
-to the macro. This meets the budget of 13 cycles with no cycle spare. The count
-holds without contention, which means that a channel is free and the client is
-not already draining when the superblock reaches the pool. The testbench's
-workload run measures the end-to-end figure (``FIGURE sb_latency_cycles``),
-and no measured figure is given here.
+is captured at E12. The lane takes 6 edges to the pool input, the pool 3 to the
+channel bus, and the packer and encoder 3 more to the macro. The channel buses
+drive the packers without a register stage, because with one a first group of
+pads would reach E14. This meets the budget of 13 cycles with one cycle spare,
+and a first group that holds only pads uses that cycle. The count holds without
+contention, which means that a channel is free and the client is not already
+draining when the superblock reaches the pool. The macro's capture is not
+visible at the ports, so the testbench prints only the end-to-end figure
+``FIGURE sb_port_latency_cycles`` (from the completing slot to the first
+character at the tile output, through the buffer), which is a loose upper bound.
+The figure of 12 cycles rests on the count above and is not measured.
 
 Leading pad characters cost nothing in two cases. A drain starts at the first
 block that holds a character other than 65B_PAD, so all-pad blocks are skipped,
 and the packer writes a partly filled word at once, so a first group with one
-valid character is captured at E13 like a full one. A start block whose first
+valid character is captured at E12 like a full one. A start block whose first
 four characters are all 65B_PAD gives a first group with no valid character,
-and its first character then reaches the macro at E14, one cycle over the
-budget. This case is open.
+and its first character then reaches the macro at E13, within the budget.
 
 Context
 -------
