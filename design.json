@@ -114,7 +114,8 @@
       "+test=distance +seed=6",
       "+test=provision +seed=7",
       "+test=delineation +seed=8",
-      "+test=resets +seed=9 +verilator+rand+reset+2"
+      "+test=resets +seed=9 +verilator+rand+reset+2",
+      "+test=sweep +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
