@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import os
+import re
+import sys
+
+INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)[ \t]*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+
+
+def remove_outputs(text, top, ports):
+    header = re.search(r"module\s+%s\s*\((.*?)\);" % re.escape(top), text, re.S)
+    if not header:
+        sys.exit(f"equiv: no module {top} in the netlist")
+    names = [name.strip() for name in header.group(1).split(",")]
+    missing = [port for port in ports if port not in names]
+    if missing:
+        sys.exit(f"equiv: the netlist has no port {' '.join(missing)}")
+    kept = ",\n    ".join(name for name in names if name not in ports)
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+
+    # the port stays behind as a wire, because the last flop of each chain still drives it
+    for port in ports:
+        text, count = re.subn(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?%s\s*;)" % re.escape(port),
+                              r"\1wire\2", text, count=1, flags=re.M)
+        if count != 1:
+            sys.exit(f"equiv: no output declaration of {port}")
+    return text
+
+
+def break_gate(text, register):
+    drivers = {}
+    data_inputs = []
+    for match in INSTANCE.finditer(text):
+        cell, name, body = match.groups()
+        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+        if "D" in pins and "QN" in pins:
+            if register in name:
+                data_inputs.append((pins["D"], name))
+        elif "Y" in pins:
+            drivers[pins["Y"]] = (cell, match, pins)
+
+    # walk back from each D input through buffers to the first two-input AND
+    for net, flop in data_inputs:
+        for _ in range(8):
+            if net not in drivers:
+                break
+            cell, match, pins = drivers[net]
+            if cell.startswith("AND2"):
+                start = match.start(1)
+                print(f"equiv: {match.group(2)} changed from {cell} to OR2{cell[4:]}, "
+                      f"on the data input of {flop}")
+                return text[:start] + "OR2" + text[start + 4:]
+            if not cell.startswith("BUF"):
+                break
+            net = pins["A"]
+    sys.exit(f"equiv: no AND2 feeds a flop of {register}")
+
+
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--libs", nargs="+", required=True)
+    parser.add_argument("--hints", nargs="+", default=[])
+    parser.add_argument("--remove-port", nargs="+", default=[])
+    parser.add_argument("--constants", nargs="+", default=[])
+    parser.add_argument("--ignore-cells", nargs="+", default=[])
+    parser.add_argument("--budget", type=int, required=True)
+    parser.add_argument("--memory", type=int, required=True)
+    parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--break-register")
+    args = parser.parse_args()
+
+    with open(args.design) as handle:
+        design = json.load(handle)
+    top = design["top"]
+    clocks = [clock["port"] for clock in design["clocks"]]
+
+    with open(args.netlist) as handle:
+        text = handle.read()
+    text = remove_outputs(text, top, args.remove_port)
+    if args.break_register:
+        text = break_gate(text, args.break_register)
+
+    work = os.path.realpath(args.work)
+    netlist = f"in/{args.name}.v"
+    with open(os.path.join(work, netlist), "w") as handle:
+        handle.write(text)
+
+    # macros come from their liberty files in both designs and are compared at their pins
+    job = [
+        "input_paths:",
+        "  - ['in/ref.v']",
+        f"  - ['{netlist}']",
+        f"verilog_design1_top: '{top}'",
+        f"verilog_design2_top: '{top}'",
+        f"liberty_files: {quoted(args.libs)}",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"clock: {quoted(clocks)}",
+        # with several clocks the control rule is off, so glitches on clocks and
+        # resets and the clock-domain crossings are not checked here but by the
+        # crossings check of sign-off
+        "control_rule: off",
+        "constants: {" + ", ".join(f"{name}: 0" for name in args.constants) + "}",
+        f"ignored_cells: {quoted(args.ignore_cells)}",
+        f"hints: {quoted(args.hints)}",
+        f"report_json: '{args.name}.json'",
+        f"log_file: '{args.name}.detail.log'",
+        f"budget_wall_s: {args.budget}",
+        f"budget_rss_gb: {args.memory}",
+        f"threads: {args.threads}",
+    ]
+    with open(os.path.join(work, args.name + ".yaml"), "w") as handle:
+        handle.write("\n".join(job) + "\n")
+
+
+if __name__ == "__main__":
+    main()
