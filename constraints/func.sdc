@@ -90,10 +90,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # their own chain with a small budget outside
 source constraints/scan_chains.tcl
 foreach {chain clock} $scan_chain_clocks {
-  set_input_delay -clock $clock -max 100 [get_ports "scan_in\[$chain\]"]
-  set_input_delay -clock $clock -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay -clock $clock -max 100 [get_ports "scan_out\[$chain\]"]
-  set_output_delay -clock $clock -min 0 [get_ports "scan_out\[$chain\]"]
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max 100 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max 100 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # scan_clk is held low in the functional mode, so the clock muxes see a constant
