@@ -1,34 +1,46 @@
 DESIGN := gfpt_demap
 DESIGN_JSON ?= design.json
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/flow.mk
+include tools/equiv.mk
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_COMMON := flow/settings.tcl flow/libs.tcl tools/flow.mk
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
 LOG_DIR := $(BUILD)/logs
+PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place cts route signoff pins picture versions FORCE
-.PHONY: ci test model-check function early floorplan-check four-state
+.PHONY: all synth floorplan place cts route final gds views signoff pins picture versions FORCE
+.PHONY: ci test model-check function early floorplan-check four-state tools-check scan-shift clock-report layout-check slvt-share
 .DELETE_ON_ERROR:
 
-all: place
+all: final
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 floorplan: $(FLOORPLAN_DIR)/2_3_scan_swap.odb
 place: $(PLACE_DIR)/3_3_detail_place.odb $(PLACE_DIR)/place.png
 
-cts route signoff:
-	@echo "make $@: the $@ stage is not part of the flow yet; the flow ends at detailed placement ($(PLACE_DIR)/3_3_detail_place.def)" >&2
-	@exit 1
+cts: $(CTS_DIR)/4_1_cts.odb
+route: $(ROUTE_DIR)/5_3_eco.odb
+final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/route.png views
+views: $(FINAL_DIR)/$(DESIGN)_slow.lib $(FINAL_DIR)/$(DESIGN)_fast.lib
+gds: $(FINAL_DIR)/$(DESIGN).gds
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# installed commands that the project needs
+tools-check:
+	@for tool in $(TOOL_COMMANDS) signoff openroad yosys verilator klayout; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
 
 # content stamps
 # a stage reruns when the hash of its inputs changes, never for a date alone
@@ -40,7 +52,7 @@ endef
 
 # synthesis
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk)
+	$(call stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk)
 
 $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha
 	@mkdir -p $(LOG_DIR)
@@ -105,6 +117,58 @@ $(PLACE_DIR)/place.png: $(PLACE_DIR)/3_3_detail_place.odb flow/picture.tcl
 	PICTURE_DEF=$(PLACE_DIR)/3_3_detail_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(LOG_DIR)/3_4_picture.log 2>&1 || (tail -5 $(LOG_DIR)/3_4_picture.log; exit 1)
 
+# clock tree, skew schedule and repair at both corners
+$(CTS_DIR)/4_1.sha: $(PLACE_DIR)/3_3_detail_place.odb FORCE
+	$(call stamp,$(PLACE_DIR)/3_3_detail_place.odb flow/cts.tcl flow/libs_corners.tcl constraints/func.sdc $(FLOW_COMMON))
+
+$(CTS_DIR)/4_1_cts.odb: $(CTS_DIR)/4_1.sha
+	$(call layout_run,flow/cts.tcl) > $(LOG_DIR)/4_1_cts.log 2>&1 || (tail -20 $(LOG_DIR)/4_1_cts.log; exit 1)
+	@grep "^cts:" $(LOG_DIR)/4_1_cts.log
+	@grep -A1 "^== report_wns\|^== report_tns\|^== report_worst_slack" $(CTS_DIR)/timing.rpt | grep -v "^==\|^--"
+
+# global route, repair on routed estimates, antennas
+$(ROUTE_DIR)/5_1.sha: $(CTS_DIR)/4_1_cts.odb FORCE
+	$(call stamp,$(CTS_DIR)/4_1_cts.odb flow/global_route.tcl flow/libs_corners.tcl constraints/func.sdc $(FLOW_COMMON))
+
+$(ROUTE_DIR)/5_1_global_route.odb: $(ROUTE_DIR)/5_1.sha
+	$(call layout_run,flow/global_route.tcl) > $(LOG_DIR)/5_1_global_route.log 2>&1 || (tail -20 $(LOG_DIR)/5_1_global_route.log; exit 1)
+	@grep -A1 "^== report_wns\|^== report_tns\|^== report_worst_slack" $(ROUTE_DIR)/global_route_timing.rpt | grep -v "^==\|^--"
+
+# detailed route and fill
+$(ROUTE_DIR)/5_2.sha: $(ROUTE_DIR)/5_1_global_route.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/5_1_global_route.odb flow/detail_route.tcl $(FLOW_COMMON))
+
+$(ROUTE_DIR)/5_2_route.odb: $(ROUTE_DIR)/5_2.sha
+	$(call layout_run,flow/detail_route.tcl) > $(LOG_DIR)/5_2_detail_route.log 2>&1 || (tail -20 $(LOG_DIR)/5_2_detail_route.log; exit 1)
+
+# hold and setup repair on extracted wires, as an ECO on the routed design
+$(ROUTE_DIR)/5_3.sha: $(ROUTE_DIR)/5_2_route.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/5_2_route.odb flow/eco.tcl flow/libs_corners.tcl constraints/func.sdc $(FLOW_COMMON))
+
+$(ROUTE_DIR)/5_3_eco.odb: $(ROUTE_DIR)/5_3.sha
+	$(call layout_run,flow/eco.tcl) > $(LOG_DIR)/5_3_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco.log; exit 1)
+	@grep "^eco:" $(LOG_DIR)/5_3_eco.log
+
+# extracted timing and the hand-off views
+$(FINAL_DIR)/6.sha: $(ROUTE_DIR)/5_3_eco.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/5_3_eco.odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON))
+
+$(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v &: $(FINAL_DIR)/6.sha
+	$(call layout_run,flow/final.tcl) > $(LOG_DIR)/6_final.log 2>&1 || (tail -20 $(LOG_DIR)/6_final.log; exit 1)
+	@grep -A1 "^== report_wns\|^== report_tns\|^== report_worst_slack" $(FINAL_DIR)/timing.rpt | grep -v "^==\|^--"
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/gds.py
+	klayout -zz -rd design=$(DESIGN) -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd gds_file=$@ -r flow/gds.py > $(LOG_DIR)/6_gds.log 2>&1 || (tail -20 $(LOG_DIR)/6_gds.log; exit 1)
+	@grep "^gds:" $(LOG_DIR)/6_gds.log
+
+# port timing models, one session a corner
+$(FINAL_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/$(DESIGN).def flow/timing_model.tcl
+	MODEL_CORNER=$* $(call layout_run,flow/timing_model.tcl) > $(LOG_DIR)/6_model_$*.log 2>&1 || (tail -20 $(LOG_DIR)/6_model_$*.log; exit 1)
+
+$(FINAL_DIR)/route.png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(LOG_DIR)/6_picture.log 2>&1 || (tail -5 $(LOG_DIR)/6_picture.log; exit 1)
+
 # checks
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
@@ -115,7 +179,7 @@ model-check:
 	else echo "model check fails on a wrong polynomial, as it must"; fi
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # the resets run in four states, which fails on an unknown control output after reset
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
@@ -129,7 +193,12 @@ four-state:
 	@echo "four-state resets run: BENCH PASS"
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_3_detail_place.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_3_detail_place.def -j $(THREADS) --out $(BUILD)/signoff/early
+
+# sign-off's layout and timing checks on the routed design; an item that fails passes only
+# where signoff/pending lists it
+layout-check: final
+	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,placement,macros,grid,routing,slack -j $(THREADS) --out $(BUILD)/signoff/layout
 
 floorplan-check: place
 	openroad -python -exit flow/check_floorplan.py $(PLACE_DIR)/3_3_detail_place.def $(PLACE_DIR)/scan_chains.txt > $(LOG_DIR)/floorplan_check.log 2>&1 || (cat $(LOG_DIR)/floorplan_check.log; exit 1)
@@ -141,12 +210,87 @@ floorplan-check: place
 	@if openroad -python -exit flow/check_floorplan.py $(BUILD)/floorplan_bad.def $(PLACE_DIR)/scan_chains.txt > $(LOG_DIR)/floorplan_check_bad.log 2>&1; then \
 	  echo "floorplan check passed a macro turned by 90 degrees" >&2; exit 1; fi
 	@grep "turned to" $(LOG_DIR)/floorplan_check_bad.log
+	@# and on a chain list whose first chain ends on a synchronizer stage
+	python3 -c 'import re, sys; lines = open(sys.argv[1]).read().splitlines(); \
+	  rows = [n for n, line in enumerate(lines) if not line.startswith("#")]; \
+	  last = max(n for n in rows if lines[n].split()[0] == "0"); \
+	  stage = next(n for n in rows if lines[n].split()[1] == "core_clk" and "sync.stage" in lines[n]); \
+	  a, b = lines[last].split(), lines[stage].split(); a[3], b[3] = b[3], a[3]; \
+	  lines[last], lines[stage] = " ".join(a), " ".join(b); \
+	  open(sys.argv[2], "w").write("\n".join(lines) + "\n")' $(PLACE_DIR)/scan_chains.txt $(BUILD)/scan_chains_bad.txt
+	@if openroad -python -exit flow/check_floorplan.py $(PLACE_DIR)/3_3_detail_place.def $(BUILD)/scan_chains_bad.txt > $(LOG_DIR)/floorplan_check_bad_chain.log 2>&1; then \
+	  echo "floorplan check passed a chain that ends on a synchronizer stage" >&2; exit 1; fi
+	@grep "ends on the synchronizer stage" $(LOG_DIR)/floorplan_check_bad_chain.log
+
+# clock report
+# skew schedule, hold buffer share, insertion delay, skew and clock slew of a layout
+DATABASE ?= $(FINAL_DIR)/$(DESIGN).odb
+CLOCK_REPORT ?= $(dir $(DATABASE))clock_report.txt
+CLOCK_DIR := $(BUILD)/clock
+
+clock-report:
+	@mkdir -p $(LOG_DIR) $(CLOCK_DIR)
+	DATABASE=$(DATABASE) CLOCK_REPORT=$(CLOCK_REPORT) $(call layout_run,flow/clock_report.tcl) > $(LOG_DIR)/clock_report.log 2>&1 \
+	  || (grep "^clock report: \|^Error" $(LOG_DIR)/clock_report.log; exit 1)
+	@grep "^clock report: [0-9]" $(LOG_DIR)/clock_report.log
+	@# the report must fail on a plan that the layout misses and on one beyond 100 ps
+	@if DATABASE=$(DATABASE) CLOCK_REPORT=$(CLOCK_DIR)/clock_report_bad.txt SCHEDULE_PLANNED="slow -20 fast -120" \
+	  $(call layout_run,flow/clock_report.tcl) > $(LOG_DIR)/clock_report_bad.log 2>&1; then \
+	  echo "clock report passed a wrong plan" >&2; exit 1; fi
+	@grep -q "off its plan at slow" $(CLOCK_DIR)/clock_report_bad.txt && grep -q "beyond 100 ps" $(CLOCK_DIR)/clock_report_bad.txt \
+	  || (tail -5 $(LOG_DIR)/clock_report_bad.log; exit 1)
+	@echo "clock report fails on a wrong plan, as it must"
+
+# scan shift simulation of the laid-out netlist
+include tools/scan_sim.mk
+
+NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
+SCAN_DIR := $(BUILD)/scan
+SCAN_FILES = $(SCAN_DIR)/cells.v macros/fakeregfile_64x64.sv macros/fakeregfile_128x64.sv $(1) $(SCAN_DIR)/scan_shift_tb.sv
+
+scan-shift: $(NETLIST) $(SCAN_CHAINS) scan/gen_scan_shift.py scan/scan_shift_tb.sv.in
+	@mkdir -p $(SCAN_DIR)
+	python3 scan/gen_scan_shift.py models --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --output $(SCAN_DIR)/cells.v
+	python3 scan/gen_scan_shift.py testbench --chains $(SCAN_CHAINS) --netlist $(NETLIST) --output $(SCAN_DIR)/scan_shift_tb.sv
+	printf '%s\n' $(call SCAN_FILES,$(NETLIST)) > $(SCAN_DIR)/files.f
+	timeout 900 $(call scan_sim_run,$(SCAN_DIR)/files.f,scan_shift_tb) < /dev/null > $(SCAN_DIR)/shift.log 2>&1 || (tail -30 $(SCAN_DIR)/shift.log; exit 1)
+	@grep "^chain" $(SCAN_DIR)/shift.log
+	@chains=$$(awk '!/^#/ { print $$1 }' $(SCAN_CHAINS) | sort -u | wc -l); \
+	  test $$(grep -c "^chain .* PASS$$" $(SCAN_DIR)/shift.log) -eq $$chains && ! grep -q "FAIL" $(SCAN_DIR)/shift.log \
+	  && grep "^SCAN PASS" $(SCAN_DIR)/shift.log || (echo "scan shift: not every one of $$chains chains passed" >&2; exit 1)
+	@# the simulation must fail on a copy with chains 4 and 5 crossed and chain 20 cut, and on those chains alone
+	python3 scan/gen_scan_shift.py mutate --chains $(SCAN_CHAINS) --netlist $(NETLIST) --cross 4 5 20 --output $(SCAN_DIR)/bad.v
+	printf '%s\n' $(call SCAN_FILES,$(SCAN_DIR)/bad.v) > $(SCAN_DIR)/files_bad.f
+	@if timeout 900 $(call scan_sim_run,$(SCAN_DIR)/files_bad.f,scan_shift_tb) < /dev/null > $(SCAN_DIR)/shift_bad.log 2>&1; then \
+	  echo "scan shift passed a netlist with crossed and cut chains" >&2; exit 1; fi
+	@test "$$(awk '/^chain .* FAIL/ { printf "%s ", $$2 }' $(SCAN_DIR)/shift_bad.log)" = "4 5 20 " && grep -q "^SCAN FAIL: 3 of" $(SCAN_DIR)/shift_bad.log \
+	  || (tail -30 $(SCAN_DIR)/shift_bad.log; echo "scan shift did not fail on chains 4, 5 and 20 alone" >&2; exit 1)
+	@echo "scan shift fails on chains 4, 5 and 20 of the broken copy, as it must"
+
+# netlist of the placed design, for a scan shift run before routing
+$(SCAN_DIR)/placed.v: $(PLACE_DIR)/3_3_detail_place.odb scan/write_netlist.tcl
+	@mkdir -p $(SCAN_DIR)
+	$(call layout_run,scan/write_netlist.tcl) > $(LOG_DIR)/scan_netlist.log 2>&1 || (tail -20 $(LOG_DIR)/scan_netlist.log; exit 1)
+
+# SLVT share of the last netlist; the check must fail against a limit of 1%
+slvt-share: $(NETLIST)
+	python3 flow/slvt_share.py $(NETLIST)
+	@if python3 flow/slvt_share.py $(NETLIST) --limit 1 > $(LOG_DIR)/slvt_share_bad.log 2>&1; then \
+	  echo "slvt share passed a limit of 1%" >&2; exit 1; fi
+	@echo "slvt share fails against a limit of 1%, as it must"
+
+# the whole sign-off from a clean build to GDS, with the project's own scripts
+SIGNOFF_JOBS ?= 2
+signoff: final
+	$(MAKE) --no-print-directory four-state scan-shift clock-report equiv equiv-broken floorplan-check slvt-share
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(DESIGN)
 
 # the continuous-integration run, which is also the test command
 ci test:
 	@mkdir -p $(BUILD)
 	@passed=0; failed=0; \
-	for step in model-check function four-state place early floorplan-check; do \
+	for step in model-check function four-state final early floorplan-check scan-shift clock-report slvt-share equiv layout-check; do \
 	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
 	done; \

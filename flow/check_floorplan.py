@@ -145,7 +145,7 @@ def check_chains(block, chains_path, values):
     expected = core_chains + 4
     if len(chains) != expected:
         fail(f"{len(chains)} scan chains, the plan has {expected}")
-    first_stage = re.compile(values["scan_sync_first_stage"])
+    sync_stage = re.compile(values["scan_sync_stage"])
     listed = set()
     domains = {}
     for chain, members in sorted(chains.items()):
@@ -155,8 +155,8 @@ def check_chains(block, chains_path, values):
             fail(f"chain {chain} mixes clock domains {sorted(kinds)}")
         domains.setdefault(next(iter(kinds)), []).append(chain)
         last = members[-1][2]
-        if first_stage.search(last):
-            fail(f"chain {chain} ends on the synchronizer first stage {last}")
+        if sync_stage.search(last):
+            fail(f"chain {chain} ends on the synchronizer stage {last}")
         for _, _, flop in members:
             if flop in listed:
                 fail(f"flop {flop} stands in two chains")

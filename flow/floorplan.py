@@ -12,6 +12,7 @@ EGRESS_COLUMNS = 5
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048)}
+PIN_EDGE = 0.012
 
 
 def numbers(text):
@@ -32,6 +33,22 @@ def snap(value, grid, origin=0.0):
 
 def snap_down(value, grid, origin=0.0):
     return origin + math.floor((value - origin) / grid + 1e-6) * grid
+
+
+def off_pin_track(x, width, orientation):
+    # a via dropped from an M5 track into a macro pin comes too close to the macro's own
+    # M4 supply lines, so the pin column is put midway between two M5 tracks, where the
+    # router reaches each pin along M4 instead
+    offset, pitch = TRACKS["M5"]
+    best, best_gap = x, -1.0
+    for step in range(8):
+        moved = x + step * SITE_WIDTH
+        pin = moved + (width - PIN_EDGE if orientation in ("MY", "R180") else PIN_EDGE)
+        phase = ((pin - offset) / pitch) % 1.0
+        gap = min(phase, 1.0 - phase) * pitch
+        if gap > best_gap + 1e-9:
+            best, best_gap = moved, gap
+    return best
 
 
 def read_macros(path):
@@ -180,11 +197,13 @@ def main():
         placed += place_egress(egress, settings.core, settings)
 
     with open(settings.output, "w") as output:
+        # the placer moves each macro from here onto the M4 tracks, which its pins need
         for macro, x, y, orientation in placed:
             x = snap(x, SITE_WIDTH, settings.core[0])
+            x = off_pin_track(x, macro["width"], orientation)
             y = snap_down(y, ROW_HEIGHT, settings.core[1])
             output.write(
-                f"place_macro -macro_name {{{macro['name']}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation} -exact\n"
+                f"place_macro -macro_name {{{macro['name']}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation}\n"
             )
         for command in pin_commands(settings.pins, settings.die, settings):
             output.write(command + "\n")

@@ -112,16 +112,16 @@ if {$chain != $ports} {
   error "scan stitch: $chain chains for $ports scan ports"
 }
 
-# no chain ends on the first stage of a synchronizer, whose output must reach only the second stage
+# no chain ends on a synchronizer stage, whose output must reach only the next stage
 set fixed {}
 foreach entry $chains {
   lassign $entry chain domain order
   set end [expr {[llength $order] - 1}]
   set position $end
-  while {$position >= 0 && [regexp $scan_sync_first_stage [[lindex $order $position] getName]]} {
+  while {$position >= 0 && [regexp $scan_sync_stage [[lindex $order $position] getName]]} {
     incr position -1
   }
-  if {$position < 0} { error "scan stitch: chain $chain holds only synchronizer first stages" }
+  if {$position < 0} { error "scan stitch: chain $chain holds only synchronizer stages" }
   if {$position != $end} {
     set keep [lindex $order $position]
     set order [lreplace $order $position $position]

@@ -1,6 +1,6 @@
 set design gfpt_demap
 set platform $::env(FLOW_HOME)/platforms/asap7
-set threads 4
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # floorplan
 set utilization 0.62
@@ -37,10 +37,35 @@ set upper_cut_pitch {0.08 0.08}
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_core_chains 20
 set scan_chain_order {core_clk tx_clk_a tx_clk_b tx_clk_c reg_clk}
-set scan_sync_first_stage {(^|\.)stage\[0\](\[[0-9]+\])?\$}
+# any stage of a synchronizer or reset synchronizer; names in the database escape their brackets
+set scan_sync_stage {sync\.stage\\?\[}
 
 # placement
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set place_density 0.65
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL}
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_skew 40
+set macro_clock_pins {rclk wclk}
+
+# skew schedule
+# planned offset of every macro clock pin on core_clk from the mean register arrival, per corner
+set schedule_planned {slow -72 fast -47}
+set macro_clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set macro_cluster_size 6
+set macro_cluster_diameter 90
+set schedule_root_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# timing repair
+set hold_margin 5
+set eco_hold_margin 3
+set setup_margin 0
+
+# routing
+set routing_adjustment 0.25
+set antenna_margin 30
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
