@@ -21,6 +21,14 @@ estimate of 85,000 instances. The run record "First synthesis and the lane
 count" gives the reasons for the size. The ports, registers and the
 management handshake are given in the interface description.
 
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. From here an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit names that reason. The outline under Floorplan is frozen with it. The
+testbench, constraints and layout scripts may still change.
+
 Clocks
 ------
 
@@ -489,6 +497,38 @@ Bit 40 of each stored word lets the read side restart on a word whose
 disparity matches its own line after a reset of either end, because the two
 ends do not share their disparity.
 
+Clock-domain crossings
+----------------------
+
+Every crossing between clocks and every asynchronous input is listed below.
+Each synchronizer is the wrapper ``sync_cell`` in the receiving module, and
+held data is taken there only while the synchronized control that qualifies it
+is high. The egress words themselves cross inside the two-clock macro, at the
+addresses that the pointers below protect.
+
+=========================================== ============= ======== ======== ============= ======
+Signals                                     Receiver      From     To       Scheme        Stages
+=========================================== ============= ======== ======== ============= ======
+``req``, ``reg_ready``                      reg_engine    reg_clk  core_clk synchronizer  3
+``req_write``, ``req_addr``, ``req_wdata``  reg_engine    reg_clk  core_clk held data
+``ack``, ``core_ready``                     mgmt_port     core_clk reg_clk  synchronizer  2
+``rdata``                                   mgmt_port     core_clk reg_clk  held data
+``read_gray``, ``tx_ready``                 client_egress tx_clk_t core_clk synchronizer  3
+``write_gray``, ``core_ready``              client_egress core_clk tx_clk_t synchronizer  2
+``rst_core_n``                              reset_sync    input    core_clk reset         3
+``rst_tx_a/b/c_n``, ``rst_reg_n``           reset_sync    input    own      reset         2
+=========================================== ============= ======== ======== ============= ======
+
+The command fields are loaded at the edge that raises ``req`` and stay frozen
+until the handshake returns to idle, and the register engine takes them while
+the synchronized ``req`` and ``reg_ready`` are high. The read data is written
+at the edge that raises ``ack`` and holds until the next access, and the
+management port takes it while the synchronized ``ack`` and ``core_ready`` are
+high. Each pointer is registered in Gray code in its own domain ahead of its
+synchronizer. Every stage of a synchronizer but the last feeds only the next
+stage, so no scan chain may end on one of them. In the shift mode every domain
+runs on ``scan_clk`` and nothing crosses.
+
 Resets
 ------
 
@@ -559,24 +599,27 @@ whose edges land just after a capture edge in every domain.
 Floorplan
 ---------
 
-The figures below are for the built design (``LANES`` = 1). The outline is not
-yet frozen, and it is derived again from the netlist at RTL freeze.
+The outline is frozen with the RTL. It follows from the synthesized netlist of
+run synth-l1r at 62% utilization, as a rectangle of 1.3 to 1, long east-west.
 
 ========================= ==================================================
 Item                      Figure
 ========================= ==================================================
 context macro             8.36 x 28.0 um = 234.1 um2, 10 of them
 egress macro              8.36 x 33.6 um = 280.9 um2, 24 of them
-macro area                10 x 234.1 + 24 x 280.9 = 9,082 um2
-cells                     154,452, of them 28,084 registers (run synth-l1)
-standard-cell area        23,127 um2, flip-flops counted at the size of
-                          their scan versions (run place-l1)
-core at 62% utilization   (23,127 + 9,082) / 0.62 = 51,951 um2
-outline                   259.90 x 200.07 um, ratio 1.30, long east-west.
-                          Rounding to the site and row grid gives 61.9%
-                          (run place-l1)
-placed utilization        64.0% after global and detailed placement
-                          (run place-l1)
+macro area                10 x 234.1 + 24 x 280.9 = 9,082.3 um2
+cells                     157,404, of them 28,499 registers (run synth-l1r)
+standard-cell area        23,580.9 um2, flip-flops counted at the size of
+                          their scan versions
+core at 62% utilization   (23,580.9 + 9,082.3) / 0.62 = 52,682.6 um2
+core                      sqrt(52,682.6 x 1.3) = 261.70 um wide and
+                          201.31 um high, rounded up to the site (0.054 um)
+                          and row (0.27 um) grid: 261.738 x 201.420 um,
+                          4,847 sites by 746 rows, 62.0%
+die                       the core with a margin of 2.16 um on each side:
+                          266.058 x 205.740 um
+placed utilization        65.0% after the clock tree and its repairs
+                          (cells, taps and macros over the core)
 ========================= ==================================================
 
 Data flows from west to east. The ten context macros stand in four columns
@@ -613,31 +656,39 @@ arrival at every corner.
 Skew schedule
 ~~~~~~~~~~~~~
 
-The scheduled endpoints are the clock pins of the 34 macros on ``core_clk``:
-both clock pins of each context macro (one net) and the write clock of each
-egress macro. They are kept out of the balanced sinks and hung on tree nets one
-or two buffer levels above the register leaves, and leaf buffers trim them
-late to the planned offset. A buffer added on a leaf net after a balanced tree
-adds 24 to 45 ps, which would turn an early offset late.
+The scheduled endpoints are the 44 clock pins of the 34 macros on
+``core_clk``: both clock pins of each context macro and the write clock of
+each egress macro. They are kept out of the balanced sinks of the register
+tree. Once that tree is built, a buffer beside the clock mux is hung on the
+root net, and the 44 pins get a tree of their own below it, which the tree
+builder balances with clusters of up to six macros within 90 um. The root
+buffer of that branch is then sized so that the mean offset at SS lies
+nearest to the plan. A buffer added on a leaf net after a balanced tree would
+add 24 to 45 ps and turn an early offset late, and trims hung on upper nets of
+the register tree did not converge, since those nets lie near the root and
+far from the macro columns (run record "Skew schedule").
 
 ============================= ========= ========= =============================
 Endpoints                     SS        FF        Reason
 ============================= ========= ========= =============================
-context macros, 10 (20 pins)  -70 ps    -35 ps    read data (240 ps with the
+context macros, 10 (20 pins)  -72 ps    -47 ps    read data (240 ps with the
                                                   derate) reaches the bypass
                                                   sooner. 50 ps macro hold
-egress macros, write clock,   -70 ps    -35 ps    50 ps macro hold with few
+egress macros, write clock,   -72 ps    -47 ps    50 ps macro hold with few
 24                                                delay cells
 ============================= ========= ========= =============================
 
-The offsets are relative to the mean register arrival. Each realized offset
-must lie within 15 ps of its plan at that corner, and every offset stays
-within the 100 ps allowed. Buffer delay at FF is about half that at SS, so one
-figure cannot serve both corners. The write paths start from registers beside
-the macros, so they can spare the 70 ps. The tile and register trees are small
-and built for slew, and the egress read inputs on the tile clocks get hold
-cells (about 192 inputs). No clock tree has been built yet, so none of these
-offsets is measured.
+An offset is the midway arrival (early and late averaged) at the clock pin
+less the mean midway arrival over the registers of ``core_clk`` at the same
+corner. Each realized offset must lie within 15 ps of its plan at that corner,
+and every offset stays within the 100 ps allowed. The branch scales with the
+corner by about 0.63, less than its buffers alone because its wires do not
+scale, so one figure cannot serve both corners. The write paths start from
+registers beside the macros, so they can spare the 72 ps. The tile and
+register trees are small and built for slew, and the egress read inputs on
+the tile clocks get hold cells. The clock report of the final layout gives
+the planned and realized offset of every endpoint at SS and FF, and the
+hold-buffer share of the cell area.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -664,7 +715,9 @@ analysis. The shift mode ``shift`` holds both high, and only ``scan_clk`` is
 defined. Every flip-flop is a scan flop. There are 24 chains: 20 in the core
 domain and one in each tile domain and in the register domain. The chains are
 stitched by placement after the first global placement, and no chain ends on
-the first stage of a synchronizer. Run place-l1 stitched the 24 chains over
-the 28,084 flops. The scan ports stand in the RTL from the start, with outputs
+a stage of a synchronizer or reset synchronizer, whose output must reach only
+the next stage. The stitch moves such a flop off the end of its chain. The 24
+chains hold the 28,499 flops. The scan shift simulation pushes a pattern
+through every chain of the laid-out netlist and compares every bit. The scan ports stand in the RTL from the start, with outputs
 tied low until the chains are stitched, so that the RTL, the abstract and the
 timing model agree.
