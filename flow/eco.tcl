@@ -47,6 +47,29 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/5_3_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
+# router violations
+# the nets named in the router's report lose their wires and are routed again, a few rounds at most
+for {set round 0} {$round < $eco_reroute_rounds} {incr round} {
+  set report [open $stage_dir/5_3_eco_drc.rpt]
+  set text [read $report]
+  close $report
+  set names {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS}} { dict set names $name 1 }
+  }
+  if {![dict size $names]} break
+  puts "eco: round $round routes [dict size $names] nets with violations again"
+  global_route -start_incremental
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $stage_dir/5_3_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -63,6 +63,7 @@ set schedule_root_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7
 # timing repair
 set hold_margin 5
 set eco_hold_margin 3
+set eco_reroute_rounds 4
 set setup_margin 0
 
 # routing

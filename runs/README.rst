@@ -6,18 +6,30 @@ corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty,
 in picoseconds. Cells count every instance of the netlist or layout at that
 stage, macros included.
 
-==========  ==========================  =========  ========  ===========  ======  ========  =====  ==========
-Run         Stage reached               Cells      WNS       TNS          Hold    Overflow  DRC    Cell area
-==========  ==========================  =========  ========  ===========  ======  ========  =====  ==========
-synth-l2    synthesis, LANES = 2        222,166    -247      n/a          n/a     n/a       n/a    41,608 um2
-place-l2    detailed placement, L = 2   not kept   -242      -90,690      n/a     n/a       n/a    n/a
-synth-l1    synthesis, LANES = 1        154,452    -71       n/a          n/a     n/a       n/a    29,978 um2
-place-l1    detailed placement, L = 1   168,136    -74.9     -2,314       n/a     n/a       n/a    24,174 um2
-synth-l1r   synthesis, retimed lane     157,404    -8 (1)    n/a          n/a     n/a       n/a    30,401 um2
-place-l1r   detailed placement          167,115    -5.5      -12.6        n/a     n/a       n/a    24,432 um2
-==========  ==========================  =========  ========  ===========  ======  ========  =====  ==========
+==========  ==========================  =========  ========  ===========  ======  ========  ======  ==========
+Run         Stage reached               Cells      WNS       TNS          Hold    Overflow  DRC     Cell area
+==========  ==========================  =========  ========  ===========  ======  ========  ======  ==========
+synth-l2    synthesis, LANES = 2        222,166    -247      n/a          n/a     n/a       n/a     41,608 um2
+place-l2    detailed placement, L = 2   not kept   -242      -90,690      n/a     n/a       n/a     n/a
+synth-l1    synthesis, LANES = 1        154,452    -71       n/a          n/a     n/a       n/a     29,978 um2
+place-l1    detailed placement, L = 1   168,136    -74.9     -2,314       n/a     n/a       n/a     24,174 um2
+synth-l1r   synthesis, retimed lane     157,404    -8 (1)    n/a          n/a     n/a       n/a     30,401 um2
+place-l1r   detailed placement          167,115    -5.5      -12.6        n/a     n/a       n/a     24,432 um2
+cts-trim    clock tree, trims on tree   not kept   -76.9     -2,351       +5.1    n/a       n/a     n/a
+cts-branch  clock tree, macro branch    not kept   0.0       0.0          +6.7    n/a       n/a     n/a
+route-r1    detailed route (stopped)    not kept   0.0 (3)   0.0          +2.0    61        n/a     n/a
+route-r2    detailed route              not kept   0.0 (3)   0.0          -0.4    100       2,949   n/a
+route-r3    detailed route, extracted   not kept   +4.3 (4)  0.0          -6.1    not kept  65      n/a
+route-r4    detailed route (stopped)    not kept   n/a       n/a          n/a     n/a       45,952  n/a
+route-r5    ECO on extracted wires      176,375    +3.0 (4)  0.0          +7.7    83        94      25,217 um2
+==========  ==========================  =========  ========  ===========  ======  ========  ======  ==========
 
 Synthesis slack is the synthesis tool's own layout estimate, with ideal clocks.
+From the clock tree on, slack is read at SS for setup and at FF for hold, with
+clocks propagated. (3) on global-route estimates. (4) worst setup slack on
+extracted wires, read in the flow, not by sign-off. Overflow counts the gcell
+edges over the adjusted capacity, all of which still had free tracks. Cells of
+route-r5 count standard cells without taps and fill, and the 34 macros.
 (1) against the 640 ps that synthesis is given for core_clk. Placement slack
 is read after detailed placement with ideal clocks and no repair. Hold is not
 read before the clock tree. Placed cell area counts the scan flops, so it
@@ -28,3 +40,7 @@ The records:
 - ``first_synthesis.rst``: the first count and the choice of LANES.
 - ``lane_retiming.rst``: the placed paths of place-l1 and the lane changes
   that took place-l1r to -5.5 ps.
+- ``skew_schedule.rst``: the macro clock trims that did not converge, and the
+  macro branch that replaced them.
+- ``first_route.rst``: pin access, the pin column off the M5 tracks, the scan
+  chains off the synchronizers and the ECO on extracted wires.
