@@ -9,67 +9,87 @@ clock through a two-clock egress buffer. The design is written in
 SystemVerilog, implemented by Tcl stages under make, and judged by the
 installed `signoff` command.
 
-![placed layout](doc/layout_place.png)
+![routed layout](doc/layout_route.png)
 
-The picture shows the placed layout of run place-l1r (power grid left out): the
-ten context macros west of the lane logic, the 24 egress macros in the eastern
-third, slot pins on the west edge and tile outputs on the east edge.
+The picture shows the routed layout of run route-r5 (power grid wires left
+out): the ten context macros west of the lane logic, the 24 egress macros in
+the eastern third, slot pins on the west edge and tile outputs on the east
+edge.
 
-**The design is not signed off.** It is placed, not yet routed. The figures
-below come from commit d850f3f (RTL) with the flow of commit 64363cd, and the
-bench figures from commit 910711a.
+**The design is not signed off.** It is routed at full size, and one whole
+sign-off run of the routed layout has been made (see below). The RTL is frozen.
+The layout figures come from run route-r5, built by the flow of commit 0d44bfd
+from the RTL of commit d850f3f. The bench figures come from commit 32bd81a.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 709 ps at SS with OCV | WNS -5.5 ps, TNS -12.6 ps after detailed placement, before any repair | place-l1r |
-| size | about 85,000 placed instances | 157,404 synthesized cells, 167,115 placed instances | synth-l1r, place-l1r |
+| core clock | 709 ps at SS with OCV, hold at SS and FF | setup +3.0 ps, hold +7.7 ps on extracted wires in the flow; sign-off's figures are under "Sign-off" | route-r5 |
+| size | about 85,000 placed instances | 157,404 synthesized cells; 176,341 standard cells and 34 macros routed | synth-l1r, route-r5 |
 | lane count | 1 to 2, planned 2 | 1, set from the first synthesis | synth-l1 |
 | throughput | 128 payload bits per lane cycle | 128.00 | bench test=workload |
 | superblock latency | at most 13 core cycles | 12 (13 with a first group of pads), counted from the RTL and not measured; the bench's port figure is a loose upper bound | specification, Latency |
-| macros | 44 at LANES = 2, 34 at LANES = 1 | 34 placed | place-l1 |
-| outline | about 1.3 to 1 at 62% | 261.7 x 201.4 um at 62.0% (not yet frozen) | place-l1r |
-| insertion delay, skew, skew schedule | 380 ps, 60 ps, offsets within 15 ps | not measured (no clock tree yet) | |
-| SLVT share | at most 32% of cells | 17.6% of synthesized cells | synth-l1r |
-| hold buffers | under 7% of cell area | not measured (no hold repair yet) | |
-| IR drop | 3% per rail | not measured | |
-| routing | M1 to M7 for signals | not routed | |
+| macros | 44 at LANES = 2, 34 at LANES = 1 | 34 placed, 44 clock pins on core_clk | route-r5 |
+| outline | about 1.3 to 1 at 62% | core 261.738 x 201.420 um, die 266.058 x 205.740 um, 62.0% of the synthesized area; 66% after repair | synth-l1r, route-r5 |
+| insertion delay | at most 380 ps | 326.3 ps at SS, 218.8 ps at FF | route-r5, clock report |
+| core_clk skew | at most 60 ps | 15.2 ps at SS, 14.0 ps at FF | route-r5, clock report |
+| skew schedule | planned offsets within 100 ps, met within 15 ps | plan -72 ps at SS and -47 ps at FF; 44 of 44 met, worst error 14.0 ps at SS | route-r5, clock report |
+| hold buffers | under 7% of cell area | 1.77% (5,654 cells, 446 um2) | route-r5, clock report |
+| SLVT share | at most 32% of cells | 12.8% | route-r5 |
+| routing | M1 to M7 for signals, no router violation | 94 router violations left at the egress macro pins | route-r5 |
+| scan | every flop on a chain, 24 chains | 28,499 flops, 24 chains, every chain shifts a pattern without a lost bit | route-r5, scan shift |
+| coverage | 90% of lines and branches | 99.2% of lines, 97.9% of branches | commit 32bd81a |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | commit 32bd81a |
+| IR drop | 3% per rail | see "Sign-off" | route-r5 |
+
+## Sign-off
+
+The whole sign-off run of route-r5 is recorded in runs/signoff.rst, with its
+report lines, and every miss stands in signoff/pending with its figure.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review table (doc/), the
-reference model and its table checks (model/), the full RTL at LANES = 1, the
-self-checking testbench (all nine runs pass in sign-off's bench check, and the
-resets run passes in four states with no unknown control output), the
-constraints for the functional and scan shift modes, and the flow through
-detailed placement with scan flops stitched by placement (24 chains). Placed
-WNS at SS is within 6 ps of the period. The early sign-off run passes on the
-placed layout, and the floorplan check passes.
+reference model and its table checks (model/), the full RTL at LANES = 1, now
+frozen, the self-checking testbench (all ten runs pass in sign-off's bench
+check, coverage and mutants meet their bars, and the resets run passes in four
+states with no unknown control output), the constraints for the functional and
+scan shift modes, and the flow through synthesis, floorplan, scan, placement,
+clock tree with the skew schedule, repair at both corners, routing, an ECO on
+extracted wires, fill, GDS, LEF and Liberty views. The project's own checks
+pass on the routed layout: scan shift, clock report (schedule, insertion,
+skew, hold share), SLVT share, floorplan check and equivalence of the final
+netlist with the RTL. Each is shown failing on a bad input.
 
-Open, each with its reason in signoff/pending: mutants (17 of 30 and 11 of 20
-caught, against 26 and 14), the latency figure that the bench cannot see, and
-everything after placement: clock tree and skew schedule, hold repair,
-routing, GDS and the whole sign-off run. The cell count is well above the
-planned size (runs/first_synthesis.rst), and a whole sign-off run at this size
-may not fit the machine. Coverage and the RTL freeze come later.
+Open, each with its reason in signoff/pending: the router violations at the
+egress macro pins (94 in route-r5; the ECO stage of commit 0aacef3 routes the
+nets in violation again and took a copy of route-r5 to 30 in two rounds), the
+latency figure that the bench cannot see, and the checks that the whole run
+did not pass. Several macro clock pins come out 58 to 65 ps early at SS, within
+15 ps of the plan but short of the 65 ps that the plan aims at. The cell count
+is about twice the planned size (runs/first_synthesis.rst).
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration run: model checks, sign-off's lock, design, bench and mutant checks, the four-state resets run, the flow through placement, the early sign-off and the floorplan check |
-| `make place` | synthesis, floorplan, power grid, scan flops, placement and scan stitch |
-| `make synth` | synthesis alone |
-| `make function` | sign-off's lock, design, bench and mutant checks |
+| `make test` | the continuous-integration run: model checks, sign-off's lock, design, bench, coverage and mutant checks, the four-state resets run, the flow through routing to GDS, the early sign-off, the floorplan check, scan shift, clock report, SLVT share, equivalence and sign-off's layout and timing checks on the routed layout |
+| `make final` | the whole flow to the routed database, DEF, netlist, SPEF, SDC, GDS, LEF and Liberty views in `build/final/` |
+| `make signoff` | the flow, the project's own checks and the whole `signoff` run, outside CI |
+| `make place`, `make cts`, `make route` | the flow up to that stage |
+| `make function` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make four-state` | the resets run in the four-state simulator |
+| `make scan-shift` | the scan shift simulation of the routed netlist (`NETLIST=FILE` for another), and its failure on a copy with broken chains |
+| `make clock-report` | skew schedule, hold share, insertion delay, skew and clock slew of a layout (`DATABASE=FILE`) |
+| `make equiv`, `make equiv-broken` | equivalence of the last netlist with the RTL, and of a broken copy, which must fail |
 | `make versions` | the versions of the implementation tools |
 
 Build results go to `build/`, which is best made a link to a folder under
 /var/cache. Every stage reruns only when the content of its inputs changes.
 
-The project needs the installed `signoff` command (sign-off), OpenROAD and
-Yosys, Verilator, Python 3 with NumPy, and the ASAP7 platform of
+The project needs the installed `signoff` command (sign-off), OpenROAD,
+Yosys, KLayout, Verilator, Python 3 with NumPy, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout, simulation and
 equivalence tools, their versions and the step that each runs are described in
 tools/README.rst.
@@ -81,10 +101,11 @@ tools/README.rst.
 | rtl/ | the RTL, one module per file |
 | macros/ | behavioural models of the two macros, with the LEF pins |
 | tb/ | the self-checking top-level testbench |
+| scan/ | the scan shift simulation |
 | model/ | the reference model and its checks |
 | tests/cases/ | directed cases written by tests/cases/gen_cases.py |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | layout stages, floorplan and pin scripts, settings |
+| flow/ | layout stages, floorplan and pin scripts, settings, clock report |
 | tools/ | everything that names the implementation tools |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface and design review |
