@@ -19,7 +19,7 @@ LOG_DIR := $(BUILD)/logs
 PYTHON_EXE ?= python3
 
 .PHONY: all synth floorplan place cts route final gds views signoff pins picture versions FORCE
-.PHONY: ci test model-check function early floorplan-check four-state tools-check scan-shift clock-report layout-check slvt-share
+.PHONY: ci test model-check function early floorplan-check four-state tools-check scan-shift clock-report layout-check slvt-share route-check
 .DELETE_ON_ERROR:
 
 all: final
@@ -198,7 +198,21 @@ early: place
 # sign-off's layout and timing checks on the routed design; an item that fails passes only
 # where signoff/pending lists it
 layout-check: final
-	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,placement,macros,grid,routing,slack -j $(THREADS) --out $(BUILD)/signoff/layout
+	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,placement,macros,grid,slack -j $(THREADS) --out $(BUILD)/signoff/layout
+
+# the router's own violation report of the last routing pass, held to signoff/pending; sign-off's
+# routing check takes too long for CI at this size and runs with make signoff
+ROUTER_REPORT := $(ROUTE_DIR)/5_3_eco_drc.rpt
+route_gate = count=$$(grep -c "^violation type" $(ROUTER_REPORT)); echo "router violations: $$count"; \
+  test $$count -eq 0 || grep -q "^$(DESIGN):routing " $(1) || (echo "router violations that $(1) does not list" >&2; exit 1)
+
+route-check: final
+	@test -f $(ROUTER_REPORT) || (echo "no router report $(ROUTER_REPORT)" >&2; exit 1)
+	@$(call route_gate,signoff/pending)
+	@# the gate must fail against an empty pending list when violations are left
+	@if [ $$(grep -c "^violation type" $(ROUTER_REPORT)) -gt 0 ]; then \
+	  if ( $(call route_gate,/dev/null) ) > /dev/null 2>&1; then echo "route check passed an empty pending list" >&2; exit 1; fi; \
+	  echo "route check fails against an empty pending list, as it must"; fi
 
 floorplan-check: place
 	openroad -python -exit flow/check_floorplan.py $(PLACE_DIR)/3_3_detail_place.def $(PLACE_DIR)/scan_chains.txt > $(LOG_DIR)/floorplan_check.log 2>&1 || (cat $(LOG_DIR)/floorplan_check.log; exit 1)
@@ -290,7 +304,7 @@ signoff: final
 ci test:
 	@mkdir -p $(BUILD)
 	@passed=0; failed=0; \
-	for step in model-check function four-state final early floorplan-check scan-shift clock-report slvt-share equiv layout-check; do \
+	for step in model-check function four-state final early floorplan-check scan-shift clock-report slvt-share equiv route-check layout-check; do \
 	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
 	done; \
