@@ -61,14 +61,17 @@ Plan
    * - Leaf buffers added after a balanced tree turn the planned early macro
        offsets late
      - serious
-     - macro clock pins hung one or two levels above the register leaves and
-       trimmed late
-     - skew schedule of the sign-off run, not yet made
+     - macro clock pins kept out of the register tree and clocked by a branch
+       of their own from the root net, its root buffer sized to the plan
+       (trims on upper tree nets did not converge)
+     - clock report of run route-r5: 44 of 44 offsets within 15 ps of the
+       plan
    * - Buffer delay halves at FF, so one planned offset misses by more than
        15 ps at one corner and macro hold fails at FF
      - serious
-     - offsets planned per corner, -70 ps at SS and -35 ps at FF
-     - skew schedule and hold at FF of the sign-off run, not yet made
+     - offsets planned per corner, -72 ps at SS and -47 ps at FF
+     - clock report of run route-r5 (worst error 14.0 ps at SS and 9.1 ps at
+       FF), hold at FF of the whole sign-off run
    * - With the write-back at SB and the macro clock 80 ps early, the write
        path has 90 ps less than the SB loop
      - serious
