@@ -43,3 +43,21 @@ set_input_delay {*}$outside -max 2000 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
 set_output_delay {*}$outside -max 2000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
+
+# functional crossings
+# while the chains shift every flop takes its scan input (scan_en is held high), so the D pin at
+# the end of a crossing between functional domains is never captured, and the hold check there
+# is cut because the domains' trees are not balanced against each other on scan_clk
+set shift_crossings {
+  {u_mgmt_port.req$*/CLK u_mgmt_port.reg_ready$*/CLK} {u_reg_engine.u_req_sync.stage?0?*/D}
+  {u_reg_engine.ack$*/CLK u_reg_engine.core_ready$*/CLK} {u_mgmt_port.u_ack_sync.stage?0?*/D}
+  {u_mgmt_port.req_write$*/CLK u_mgmt_port.req_addr*/CLK u_mgmt_port.req_wdata*/CLK} {u_reg_engine.cmd_*/D}
+  {u_reg_engine.rdata*/CLK} {u_mgmt_port.mgmt_rdata*/D}
+  {g_client?*?.u_egress.u_read.read_gray*/CLK} {g_client?*?.u_egress.u_read_gray_sync.stage?0?*/D}
+  {g_client?*?.u_egress.tx_ready$*/CLK} {g_client?*?.u_egress.u_tx_ready_sync.stage?0?*/D}
+  {g_client?*?.u_egress.write_gray*/CLK} {g_client?*?.u_egress.u_write_gray_sync.stage?0?*/D}
+  {g_client?*?.u_egress.core_ready$*/CLK} {g_client?*?.u_egress.u_core_ready_sync.stage?0?*/D}
+}
+foreach {sources targets} $shift_crossings {
+  set_false_path -hold -from [get_pins $sources] -to [get_pins $targets]
+}

@@ -718,6 +718,16 @@ stitched by placement after the first global placement, and no chain ends on
 a stage of a synchronizer or reset synchronizer, whose output must reach only
 the next stage. The stitch moves such a flop off the end of its chain. The 24
 chains hold the 28,499 flops. The scan shift simulation pushes a pattern
-through every chain of the laid-out netlist and compares every bit. The scan ports stand in the RTL from the start, with outputs
+through every chain of the laid-out netlist and compares every bit.
+
+In the shift mode every domain runs on ``scan_clk``, so the functional
+crossings between domains become paths inside one clock, and the domains'
+trees are not balanced against each other (the core tree arrives about
+210 ps after the register tree). These paths end on the D pin of a
+synchronizer's first stage or of a held-data register, and their hold checks
+are cut in the shift constraints. The cut is proved by the scan flop's own
+function: its next state is ``(!D & !SE) | (!D & !SI) | (SE & !SI)`` on the
+inverted output, which is ``!SI`` for every D once ``SE`` is 1, and the shift
+mode holds ``scan_en`` at 1 by case analysis. The scan ports stand in the RTL from the start, with outputs
 tied low until the chains are stitched, so that the RTL, the abstract and the
 timing model agree.
