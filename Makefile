@@ -19,7 +19,7 @@ LOG_DIR := $(BUILD)/logs
 PYTHON_EXE ?= python3
 
 .PHONY: all synth floorplan place cts route final gds views signoff pins picture versions FORCE
-.PHONY: ci test model-check function early floorplan-check four-state tools-check scan-shift clock-report layout-check slvt-share route-check
+.PHONY: ci test model-check function early floorplan-check four-state tools-check scan-shift clock-report layout-check slvt-share route-check timing-check
 .DELETE_ON_ERROR:
 
 all: final
@@ -195,10 +195,25 @@ four-state:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_3_detail_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
-# sign-off's layout and timing checks on the routed design; an item that fails passes only
-# where signoff/pending lists it
+# sign-off's layout checks on the routed design; an item that fails passes only where
+# signoff/pending lists it, and the constraints are judged by the early run
 layout-check: final
-	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,placement,macros,grid,slack -j $(THREADS) --out $(BUILD)/signoff/layout
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid -j $(THREADS) --out $(BUILD)/signoff/layout
+
+# the flow's extracted slack of the functional mode at both corners, held to signoff/pending;
+# sign-off's own slack check takes about 45 minutes here and runs with make signoff
+TIMING_REPORT := $(FINAL_DIR)/timing.rpt
+timing_gate = awk '/^worst slack (max|min)/ { print; if ($$4 < 0) bad = 1 } END { exit bad }' $(TIMING_REPORT) \
+  || grep -q "^$(DESIGN):slack " $(1) || (echo "negative slack that $(1) does not list" >&2; exit 1)
+
+timing-check: final
+	@test $$(grep -c "^worst slack" $(TIMING_REPORT)) -eq 2 || (echo "no slack figures in $(TIMING_REPORT)" >&2; exit 1)
+	@$(call timing_gate,signoff/pending)
+	@# the gate must fail on a report with a negative slack and an empty pending list
+	@sed 's/^worst slack min .*/worst slack min -1.0/' $(TIMING_REPORT) > $(BUILD)/timing_bad.rpt
+	@if awk '/^worst slack (max|min)/ { if ($$4 < 0) bad = 1 } END { exit bad }' $(BUILD)/timing_bad.rpt; then \
+	  echo "timing check passed a negative slack" >&2; exit 1; fi
+	@echo "timing check fails on a negative slack, as it must"
 
 # the router's own violation report of the last routing pass, held to signoff/pending; sign-off's
 # routing check takes too long for CI at this size and runs with make signoff
@@ -304,7 +319,7 @@ signoff: final
 ci test:
 	@mkdir -p $(BUILD)
 	@passed=0; failed=0; \
-	for step in model-check function four-state final early floorplan-check scan-shift clock-report slvt-share equiv route-check layout-check; do \
+	for step in model-check function four-state final early floorplan-check scan-shift clock-report slvt-share equiv route-check timing-check layout-check; do \
 	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
 	done; \

@@ -41,12 +41,17 @@ from the RTL of commit d850f3f. The bench figures come from commit 32bd81a.
 | scan | every flop on a chain, 24 chains | 28,499 flops, 24 chains, every chain shifts a pattern without a lost bit | route-r5, scan shift |
 | coverage | 90% of lines and branches | 99.2% of lines, 97.9% of branches | commit 32bd81a |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | commit 32bd81a |
-| IR drop | 3% per rail | see "Sign-off" | route-r5 |
+| IR drop | 3% per rail | 2.53% | route-r5, sign-off |
 
 ## Sign-off
 
-The whole sign-off run of route-r5 is recorded in runs/signoff.rst, with its
-report lines, and every miss stands in signoff/pending with its figure.
+The whole sign-off run of route-r5 finished in both modes (runs/signoff.rst).
+The functional mode meets setup (+4.5 ps at SS) and hold (+9.5 ps at FF), IR
+drop is 2.53% and power 305.8 mW. The misses, each in signoff/pending with its
+figure: hold in the shift mode (crossings, since cut in the constraints, and
+output hold of 95 ps), 81 routing violations and 3 LVS shorts at the egress
+macro pins, 26 unbuffered input ports, and the latency goal that the bench
+cannot see.
 
 ## What is closed and what is open
 
