@@ -13,6 +13,29 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_design
 
+# port buffers
+# after the repair, every input port that switches meets a buffer or an inverter first, so its outside load is one
+# known pin; clock ports get their trees later, and the scan controls are constant in each mode
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $unbuffered_ports} continue
+  set net [$bterm getNet]
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match {BUF*} [$master getName]] && ![string match {INV*} [$master getName]]} { set logic 1 }
+  }
+  if {!$logic} continue
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $location -buffer_name port_buf]
+  set_dont_touch $buffer
+  incr port_buffered
+}
+puts "place: $port_buffered input ports buffered"
+
 detailed_placement
 improve_placement
 check_placement -verbose
