@@ -4,7 +4,7 @@ set build $::env(BUILD)
 set stage_dir $build/route
 file mkdir $stage_dir
 set_thread_count $threads
-read_db $build/cts/4_1_cts.odb
+read_db $build/cts/4_2_shift_balance.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
