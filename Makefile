@@ -28,7 +28,7 @@ synth: $(SYNTH_DIR)/$(DESIGN).v
 floorplan: $(FLOORPLAN_DIR)/2_3_scan_swap.odb
 place: $(PLACE_DIR)/3_3_detail_place.odb $(PLACE_DIR)/place.png
 
-cts: $(CTS_DIR)/4_1_cts.odb
+cts: $(CTS_DIR)/4_2_shift_balance.odb
 route: $(ROUTE_DIR)/5_3_eco.odb
 final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/route.png views
 views: $(FINAL_DIR)/$(DESIGN)_slow.lib $(FINAL_DIR)/$(DESIGN)_fast.lib
@@ -126,9 +126,17 @@ $(CTS_DIR)/4_1_cts.odb: $(CTS_DIR)/4_1.sha
 	@grep "^cts:" $(LOG_DIR)/4_1_cts.log
 	@grep -A1 "^== report_wns\|^== report_tns\|^== report_worst_slack" $(CTS_DIR)/timing.rpt | grep -v "^==\|^--"
 
+# scan clock held back at the muxes of the shorter trees
+$(CTS_DIR)/4_2.sha: $(CTS_DIR)/4_1_cts.odb FORCE
+	$(call stamp,$(CTS_DIR)/4_1_cts.odb flow/shift_balance.tcl flow/libs_corners.tcl constraints/shift.sdc $(FLOW_COMMON))
+
+$(CTS_DIR)/4_2_shift_balance.odb: $(CTS_DIR)/4_2.sha
+	$(call layout_run,flow/shift_balance.tcl) > $(LOG_DIR)/4_2_shift_balance.log 2>&1 || (tail -20 $(LOG_DIR)/4_2_shift_balance.log; exit 1)
+	@grep "^shift balance:" $(LOG_DIR)/4_2_shift_balance.log
+
 # global route, repair on routed estimates, antennas
-$(ROUTE_DIR)/5_1.sha: $(CTS_DIR)/4_1_cts.odb FORCE
-	$(call stamp,$(CTS_DIR)/4_1_cts.odb flow/global_route.tcl flow/libs_corners.tcl constraints/func.sdc $(FLOW_COMMON))
+$(ROUTE_DIR)/5_1.sha: $(CTS_DIR)/4_2_shift_balance.odb FORCE
+	$(call stamp,$(CTS_DIR)/4_2_shift_balance.odb flow/global_route.tcl flow/libs_corners.tcl constraints/func.sdc $(FLOW_COMMON))
 
 $(ROUTE_DIR)/5_1_global_route.odb: $(ROUTE_DIR)/5_1.sha
 	$(call layout_run,flow/global_route.tcl) > $(LOG_DIR)/5_1_global_route.log 2>&1 || (tail -20 $(LOG_DIR)/5_1_global_route.log; exit 1)
@@ -218,16 +226,16 @@ timing-check: final
 # the router's own violation report of the last routing pass, held to signoff/pending; sign-off's
 # routing check takes too long for CI at this size and runs with make signoff
 ROUTER_REPORT := $(ROUTE_DIR)/5_3_eco_drc.rpt
-route_gate = count=$$(grep -c "^violation type" $(ROUTER_REPORT)); echo "router violations: $$count"; \
-  test $$count -eq 0 || grep -q "^$(DESIGN):routing " $(1) || (echo "router violations that $(1) does not list" >&2; exit 1)
+route_gate = count=$$(grep -c "^violation type" $(1)); echo "router violations: $$count"; \
+  test $$count -eq 0 || grep -q "^$(DESIGN):routing " $(2) || (echo "router violations that $(2) does not list" >&2; exit 1)
 
 route-check: final
 	@test -f $(ROUTER_REPORT) || (echo "no router report $(ROUTER_REPORT)" >&2; exit 1)
-	@$(call route_gate,signoff/pending)
-	@# the gate must fail against an empty pending list when violations are left
-	@if [ $$(grep -c "^violation type" $(ROUTER_REPORT)) -gt 0 ]; then \
-	  if ( $(call route_gate,/dev/null) ) > /dev/null 2>&1; then echo "route check passed an empty pending list" >&2; exit 1; fi; \
-	  echo "route check fails against an empty pending list, as it must"; fi
+	@$(call route_gate,$(ROUTER_REPORT),signoff/pending)
+	@# the gate must fail on a report with a violation against an empty pending list
+	@if ( $(call route_gate,tests/cases/router_report_bad.rpt,/dev/null) ) > /dev/null 2>&1; then \
+	  echo "route check passed a violation with an empty pending list" >&2; exit 1; fi
+	@echo "route check fails on a violation that the pending list leaves out, as it must"
 
 floorplan-check: place
 	openroad -python -exit flow/check_floorplan.py $(PLACE_DIR)/3_3_detail_place.def $(PLACE_DIR)/scan_chains.txt > $(LOG_DIR)/floorplan_check.log 2>&1 || (cat $(LOG_DIR)/floorplan_check.log; exit 1)

@@ -97,6 +97,29 @@ $macro_root swapMaster [[ord::get_db] findMaster $best_master]
 detailed_placement
 estimate_parasitics -placement
 
+# register tree delay
+# where no root buffer brings the macro branch to its plan, the register tree starts later by whole
+# buffers, because the branch already hangs on the root net and can run no earlier
+set register_pins {}
+foreach load [$core_root getITerms] {
+  if {[$load isInputSignal] && [$load getInst] ne $macro_root} {
+    lappend register_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
+  }
+}
+set offset [macro_offset $endpoints slow]
+set delays 0
+while {$offset > $planned + $schedule_trim && $delays < $schedule_max_delays} {
+  set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $register_pins] \
+    -location [lmap value [$macro_root getLocation] { expr {$value / double([$block getDbUnitsPerMicron])} }] \
+    -buffer_name register_delay -net_name register_delay]
+  set_dont_touch $buffer
+  incr delays
+  detailed_placement
+  estimate_parasitics -placement
+  set offset [macro_offset $endpoints slow]
+  puts [format "cts: register tree delayed by %d buffers, mean offset at ss %.1f ps" $delays $offset]
+}
+
 # schedule at both corners
 set schedule [open $stage_dir/schedule.txt w]
 puts $schedule "# endpoint corner planned realized (ps from the mean register arrival)"

@@ -49,6 +49,8 @@ detailed_route -output_drc $stage_dir/5_3_eco_drc.rpt -bottom_routing_layer M2 -
 
 # router violations
 # the nets named in the router's report lose their wires and are routed again, a few rounds at most
+# a net on a macro pin is kept below M5, because a via dropped from M5 inside the macro's edge lands
+# on the macro's own supply rails beside the pin
 for {set round 0} {$round < $eco_reroute_rounds} {incr round} {
   set report [open $stage_dir/5_3_eco_drc.rpt]
   set text [read $report]
@@ -63,6 +65,13 @@ for {set round 0} {$round < $eco_reroute_rounds} {incr round} {
   foreach name [dict keys $names] {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "eco: no net $name" }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        set_net_routing -layers $macro_net_layers [get_nets $name]
+        puts "eco: $name kept to $macro_net_layers"
+        break
+      }
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }

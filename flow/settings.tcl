@@ -44,6 +44,9 @@ set scan_sync_stage {sync\.stage\\?\[}
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set place_density 0.65
+# input ports that get no buffer: the clocks, which get trees, and the scan controls, constant in each mode
+set unbuffered_ports {core_clk tx_clk_a tx_clk_b tx_clk_c reg_clk scan_clk scan_mode scan_en}
+set port_buffer BUFx2_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL}
 
 # clock tree
@@ -52,18 +55,28 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 40
 set macro_clock_pins {rclk wclk}
 
+# shift mode
+# the scan clock reaches the other domains' muxes late enough to meet the core tree's mean arrival
+set shift_balanced_clocks {tx_clk_a tx_clk_b tx_clk_c reg_clk}
+set shift_balance_buffer BUFx2_ASAP7_75t_SL
+set shift_balance_tolerance 5
+set shift_balance_max_buffers 40
+
 # skew schedule
 # planned offset of every macro clock pin on core_clk from the mean register arrival, per corner
 set schedule_planned {slow -72 fast -47}
 set macro_clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set macro_cluster_size 6
 set macro_cluster_diameter 90
+set schedule_trim 3
+set schedule_max_delays 3
 set schedule_root_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # timing repair
 set hold_margin 5
 set eco_hold_margin 3
 set eco_reroute_rounds 4
+set macro_net_layers M2-M4
 set setup_margin 0
 
 # routing
