@@ -22,6 +22,7 @@ route-r2    detailed route              not kept   0.0 (3)   0.0          -0.4  
 route-r3    detailed route, extracted   not kept   +4.3 (4)  0.0          -6.1    not kept  65      n/a
 route-r4    detailed route (stopped)    not kept   n/a       n/a          n/a     n/a       45,952  n/a
 route-r5    ECO on extracted wires      176,375    +3.0 (4)  0.0          +7.7    83        94      25,217 um2
+route-r6    ECO, shift balance          177,446    +3.1 (4)  0.0          +3.2    143       0       25,397 um2
 ==========  ==========================  =========  ========  ===========  ======  ========  ======  ==========
 
 Synthesis slack is the synthesis tool's own layout estimate, with ideal clocks.
@@ -29,7 +30,7 @@ From the clock tree on, slack is read at SS for setup and at FF for hold, with
 clocks propagated. (3) on global-route estimates. (4) worst setup slack on
 extracted wires, read in the flow, not by sign-off. Overflow counts the gcell
 edges over the adjusted capacity, all of which still had free tracks. Cells of
-route-r5 count standard cells without taps and fill, and the 34 macros.
+route-r5 and route-r6 count standard cells without taps and fill, and the 34 macros.
 (1) against the 640 ps that synthesis is given for core_clk. Placement slack
 is read after detailed placement with ideal clocks and no repair. Hold is not
 read before the clock tree. Placed cell area counts the scan flops, so it
@@ -44,3 +45,8 @@ The records:
   macro branch that replaced them.
 - ``first_route.rst``: pin access, the pin column off the M5 tracks, the scan
   chains off the synchronizers and the ECO on extracted wires.
+- ``signoff.rst``: the whole sign-off run of route-r5 and the partial runs
+  of route-r6.
+- ``route_r6.rst``: port buffers, the scan clock held back at the shorter
+  trees, the register tree delayed for the schedule, and macro-pin nets kept
+  below M5 in the ECO.
