@@ -663,7 +663,12 @@ tree. Once that tree is built, a buffer beside the clock mux is hung on the
 root net, and the 44 pins get a tree of their own below it, which the tree
 builder balances with clusters of up to six macros within 90 um. The root
 buffer of that branch is then sized so that the mean offset at SS lies
-nearest to the plan. A buffer added on a leaf net after a balanced tree would
+nearest to the plan. Where no root buffer reaches the plan, because the branch
+already hangs on the root net and can run no earlier, buffers are put ahead of
+the register tree until the mean offset at SS lies within 3 ps of the plan or
+beyond it. In run route-r6 two buffers took the estimated mean offset from
+-54.9 ps to -81.9 ps, and the routed offsets at SS lie between -73.5 and
+-84.5 ps. A buffer added on a leaf net after a balanced tree would
 add 24 to 45 ps and turn an early offset late, and trims hung on upper nets of
 the register tree did not converge, since those nets lie near the root and
 far from the macro columns (run record "Skew schedule").
@@ -707,6 +712,12 @@ Ports              Clock        Outside  Inside   Note
 The inside figure is the period less the outside delay and the setup
 uncertainty (20 ps on ``core_clk``, 150 ps on the others).
 
+Every input port that switches meets a buffer or an inverter before any
+logic. The flow puts a buffer at each port that still meets logic after the
+placement repair (138 ports in run route-r6, among them ``mgmt_addr``,
+``mgmt_wdata`` and the resets). The clock ports get their trees instead, and
+``scan_mode`` and ``scan_en`` are constant in each mode.
+
 Modes and scan
 --------------
 
@@ -720,10 +731,25 @@ the next stage. The stitch moves such a flop off the end of its chain. The 24
 chains hold the 28,499 flops. The scan shift simulation pushes a pattern
 through every chain of the laid-out netlist and compares every bit.
 
-In the shift mode every domain runs on ``scan_clk``, so the functional
-crossings between domains become paths inside one clock, and the domains'
-trees are not balanced against each other (the core tree arrives about
-210 ps after the register tree). These paths end on the D pin of a
+In the shift mode every domain runs on ``scan_clk``, so the port budgets and
+the functional crossings count from one mean arrival, which the core tree
+sets. The tile and register trees are shorter, so a chain of buffers ahead of
+the scan input of each of their clock muxes holds ``scan_clk`` back until the
+domain's mean arrival lies within 5 ps of the mean of all registers, taken as
+the average of the gaps at SS and FF. The buffers are on the scan side of the
+mux only, so the functional mode does not see them.
+
+======== ========= ======= ================ ================
+Clock    Registers Buffers Gap before, SS   Gap after, SS/FF
+======== ========= ======= ================ ================
+tx_clk_a 650       16      106.0 ps         -1.6 / 2.9 ps
+tx_clk_b 650       19      122.9 ps         -3.7 / 10.1 ps
+tx_clk_c 650       20      126.2 ps         -6.9 / 13.9 ps
+reg_clk  53        30      187.1 ps         -1.5 / 10.1 ps
+======== ========= ======= ================ ================
+
+The gaps are placement estimates of run route-r6 (a positive gap is a domain
+ahead of the mean). The functional crossings between domains end on the D pin of a
 synchronizer's first stage or of a held-data register, and their hold checks
 are cut in the shift constraints. The cut is proved by the scan flop's own
 function: its next state is ``(!D & !SE) | (!D & !SI) | (SE & !SI)`` on the
