@@ -44,11 +44,6 @@ set_input_delay {*}$outside -min 0 $functional_inputs
 set_output_delay {*}$outside -max 2000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
 
-# resets
-# a reset input enters its domain at a synchronizer's first stage, whose D pin the shift mode
-# never captures, so its hold check is cut as in the functional mode
-set_false_path -hold -from [get_ports rst_*]
-
 # functional crossings
 # while the chains shift every flop takes its scan input (scan_en is held high), so the D pin at
 # the end of a crossing between functional domains is never captured, and the hold check there

@@ -7,11 +7,6 @@ read_db $stage_dir/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
-
-# functional clock ports held
-# the shift constraints time these ports as data on scan_clk, and their arrival through the
-# mux would mix with the tree's own at the register clock pins, so this session holds them
-set_case_analysis 0 [get_ports {core_clk tx_clk_a tx_clk_b tx_clk_c reg_clk}]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
@@ -105,40 +100,24 @@ set report [open $stage_dir/shift_balance.txt w]
 puts $report "# domain sinks buffers gap-before-slow gap-before-fast gap-after-slow gap-after-fast (ps)"
 dict for {port domain} $domains {
   lassign $domain mux scan_pins sinks
-  set step 0.0
   set before_slow [gap $sinks slow]
   set before_fast [gap $sinks fast]
-  set location [lmap value [$mux getLocation] { expr {$value / double([$block getDbUnitsPerMicron])} }]
   set count 0
   set gap_slow $before_slow
   set gap_fast $before_fast
-  if {($before_slow + $before_fast) / 2 > $shift_balance_tolerance} {
-    # the first buffer also sharpens the slew at the mux, so the second one measures the step
-    set gaps {}
-    foreach trial {1 2} {
-      set_dont_touch [insert_buffer -buffer_cell $shift_balance_buffer -load_pins [get_pins $scan_pins] \
-        -location $location -buffer_name shift_delay -net_name shift_delay]
-      detailed_placement
-      estimate_parasitics -placement
-      lappend gaps [expr {([gap $sinks slow] + [gap $sinks fast]) / 2}]
-    }
-    set step [expr {[lindex $gaps 0] - [lindex $gaps 1]}]
-    puts [format "shift balance: %s steps to %.1f and %.1f ps" $port {*}$gaps]
-    if {$step <= 1.0} { error "shift balance: a buffer at the mux of $port gains [format %.1f $step] ps" }
-    set count [expr {2 + max(0, round([lindex $gaps 1] / $step))}]
-    if {$count > $shift_balance_max_buffers} { error "shift balance: $port needs $count buffers" }
-    for {set index 2} {$index < $count} {incr index} {
-      set_dont_touch [insert_buffer -buffer_cell $shift_balance_buffer -load_pins [get_pins $scan_pins] \
-        -location $location -buffer_name shift_delay -net_name shift_delay]
-    }
-    detailed_placement
+  while {($gap_slow + $gap_fast) / 2 > $shift_balance_tolerance && $count < $shift_balance_max_buffers} {
+    set buffer [insert_buffer -buffer_cell $shift_balance_buffer -load_pins [get_pins $scan_pins] \
+      -location [lmap value [$mux getLocation] { expr {$value / double([$block getDbUnitsPerMicron])} }] \
+      -buffer_name shift_delay -net_name shift_delay]
+    set_dont_touch $buffer
+    incr count
     estimate_parasitics -placement
+    set last [expr {$gap_slow + $gap_fast}]
     set gap_slow [gap $sinks slow]
     set gap_fast [gap $sinks fast]
+    if {$gap_slow + $gap_fast >= $last} { error "shift balance: a buffer at the mux of $port gains nothing" }
   }
-  if {abs($gap_slow + $gap_fast) / 2 > $shift_balance_tolerance + $step} {
-    error "shift balance: $port ends [format %.1f $gap_slow] ps at ss and [format %.1f $gap_fast] ps at ff from the mean"
-  }
+  if {($gap_slow + $gap_fast) / 2 > $shift_balance_tolerance} { error "shift balance: $port is still [format %.1f $gap_slow] ps early at ss" }
   set after_fast $gap_fast
   puts [format "shift balance: %s, %d sinks, %d buffers, gap at ss %.1f to %.1f ps, at ff %.1f to %.1f ps" \
     $port [llength $sinks] $count $before_slow $gap_slow $before_fast $after_fast]
