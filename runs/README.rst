@@ -23,6 +23,7 @@ route-r3    detailed route, extracted   not kept   +4.3 (4)  0.0          -6.1  
 route-r4    detailed route (stopped)    not kept   n/a       n/a          n/a     n/a       45,952  n/a
 route-r5    ECO on extracted wires      176,375    +3.0 (4)  0.0          +7.7    83        94      25,217 um2
 route-r6    ECO, shift balance          177,446    +3.1 (4)  0.0          +3.2    143       0       25,397 um2
+route-r7    ECO, balance corrected      not kept   -0.3 (4)  -0.6         -5.7    not kept  0       n/a
 ==========  ==========================  =========  ========  ===========  ======  ========  ======  ==========
 
 Synthesis slack is the synthesis tool's own layout estimate, with ideal clocks.
@@ -47,6 +48,6 @@ The records:
   chains off the synchronizers and the ECO on extracted wires.
 - ``signoff.rst``: the whole sign-off run of route-r5 and the partial runs
   of route-r6.
-- ``route_r6.rst``: port buffers, the scan clock held back at the shorter
-  trees, the register tree delayed for the schedule, and macro-pin nets kept
-  below M5 in the ECO.
+- ``route_r6_r7.rst``: port buffers, the scan clock held back at the shorter
+  trees, the register tree delayed for the schedule, macro-pin nets kept
+  below M5 in the ECO, and the corrected shift balance that was not kept.

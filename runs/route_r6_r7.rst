@@ -1,5 +1,5 @@
-Route r6
-========
+Routes r6 and r7
+================
 
 Run route-r6 is the flow of commit fc692ac, from synthesis to GDS and the
 timing views, on the RTL of the freeze. It answers four misses of the whole
@@ -21,10 +21,10 @@ of 1,049 outputs, because the tile and register trees reach their registers
 106 to 187 ps ahead of the core tree, while the port budgets count from the
 mean arrival of all registers on ``scan_clk``. A new stage after the clock
 tree (``flow/shift_balance.tcl``) reads the shift constraints and adds buffers
-ahead of the scan input of each of those clock muxes until the domain sits
-within 5 ps of the mean, taken as the average of the SS and FF gaps. Buffers
-of the SLVT flavour track the SLVT tree from SS to FF better than LVT ones,
-which left 12 to 44 ps at FF in a trial on the route-r5 database.
+ahead of the scan input of each of those clock muxes until the domain sits at
+the mean. Buffers of the SLVT flavour track the SLVT tree from SS to FF better
+than LVT ones, which left 12 to 44 ps at FF in a trial on the route-r5
+database. The balance of route-r6 was wrong (see route r7 below).
 
 ::
 
@@ -80,6 +80,56 @@ every path into a macro loses that much, and the repair answers such paths
 with faster cells.
 
 The routed offsets sit 6 ps beyond the plan of -72 ps on average, so the worst
-error at SS is 12.5 ps of the 15 ps allowed. The shift balance was not judged
-by a whole sign-off run of route-r6; the results of the partial runs are in
-runs/signoff.rst.
+error at SS is 12.5 ps of the 15 ps allowed. Sign-off's routing and LVS checks pass on route-r6 (runs/signoff.rst).
+
+Route r7
+--------
+
+A timing session of route-r6 in the shift mode, on the flow's extracted
+wires, showed that the balance had overshot. The register domain arrived
+325 ps after the mean, and the reset input of its synchronizer missed hold.
+
+::
+
+    u_reg_reset.u_sync.stage[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  694.9  385.5 -309.4 (VIOLATED)
+    u_mgmt_port.req_addr[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  696.9  442.3 -254.5 (VIOLATED)
+
+Each chain buffer adds 16 ps at SS, but the stage had counted 6.3 ps. The
+shift constraints time the functional clock ports as data on ``scan_clk``,
+and their arrival through the mux mixed with the tree's at the register clock
+pins, so the stage read a false gap. Run route-r7 (flow of commit 9bc9d41)
+held those ports constant in the balance stage, measured the step with the
+second buffer of each chain (the first also sharpens the slew at the mux, and
+gained -5.7 ps on tx_clk_a), set the count from it, and cut the hold check
+of the reset inputs in the shift mode.
+
+::
+
+    shift balance: tx_clk_a, 650 sinks, 10 buffers, gap at ss 110.4 to -19.8 ps, at ff 70.7 to -4.0 ps
+    shift balance: reg_clk, 53 sinks, 18 buffers, gap at ss 229.4 to -24.3 ps, at ff 177.4 to 21.1 ps
+
+Route-r7 was not kept. Its routing changed around the muxes, and its final
+layout missed the skew schedule on two egress write clocks, which the clock
+report fails, and left the slot inputs short in the functional mode.
+
+::
+
+    clock report: missed: g_client[4].u_egress.u_ram.u_macro/wclk is -15.9 ps off its plan at slow
+    clock report: missed: g_client[7].u_egress.u_ram.u_macro/wclk is -15.8 ps off its plan at slow
+
+=========================== ================= =================
+Figure                      route-r6          route-r7
+=========================== ================= =================
+setup slack, flow, SS       +3.1 ps           -0.3 ps
+hold slack, flow, FF        +3.2 ps           -5.7 ps
+router violations           0                 0
+schedule endpoints on plan  44 of 44          42 of 44
+shift hold, flow, SS        -309 ps           -40 ps (mgmt inputs)
+shift output hold, flow     +56 ps (SS)       -24 ps (FF, tile_a)
+=========================== ================= =================
+
+The shift figures come from a timing session of the flow's extracted wires
+with the shift constraints, not from sign-off. The flow of the current commit
+is that of route-r6. The balance needs both the measurement of route-r7 and a
+way to keep the schedule and the slot inputs where route-r6 had them; that is
+open.
