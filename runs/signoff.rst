@@ -36,3 +36,24 @@ shift-mode crossings were cut afterwards by the shift constraints (with the
 scan flop's function as proof), and the early run passes on them; the whole
 run has not been repeated on that change, and sign-off's slack check was not
 re-run.
+
+Partial run of route-r6
+-----------------------
+
+Layout route-r6 (runs/route_r6_r7.rst) was judged by one partial run,
+``--only routing,lvs``, with its own output folder. A run of
+``--only slack,electrical`` was started and stopped before it ended, once the
+shift balance of route-r6 was found wrong, and a whole run of route-r6 was not
+made.
+
+::
+
+    FAIL  lvs          7 of 8 items passed, 592 s
+            fail pending/*: nothing fails under the pending row gfpt_demap:lvs: remove the row
+
+    FAIL  routing      5 of 6 items passed, 2380 s
+            fail pending/*: nothing fails under the pending row gfpt_demap:routing: remove the row
+
+Every LVS and routing item passes on route-r6, so both pending rows were taken
+out (the failed items are those stale rows). The shorts of route-r5 were at
+the router violations, which route-r6 does not have.
