@@ -63,15 +63,16 @@ Plan
      - serious
      - macro clock pins kept out of the register tree and clocked by a branch
        of their own from the root net, its root buffer sized to the plan
-       (trims on upper tree nets did not converge)
-     - clock report of run route-r5: 44 of 44 offsets within 15 ps of the
-       plan
+       (trims on upper tree nets did not converge), and the register tree
+       delayed by whole buffers where that root cannot reach the plan
+     - clock report of run route-r6: 44 of 44 offsets within 15 ps of the
+       plan, -73.5 to -84.5 ps at SS
    * - Buffer delay halves at FF, so one planned offset misses by more than
        15 ps at one corner and macro hold fails at FF
      - serious
      - offsets planned per corner, -72 ps at SS and -47 ps at FF
-     - clock report of run route-r5 (worst error 14.0 ps at SS and 9.1 ps at
-       FF), hold at FF of the whole sign-off run
+     - clock report of run route-r6 (worst error 12.5 ps at SS and 6.9 ps at
+       FF), hold at FF of the whole sign-off run of route-r5
    * - With the write-back at SB and the macro clock 80 ps early, the write
        path has 90 ps less than the SB loop
      - serious
@@ -114,11 +115,12 @@ Plan
    * - The egress read inputs on the tile clocks fail hold (about 192 inputs)
      - minor
      - hold cells on those inputs
-     - hold at FF of the sign-off run, not yet made
+     - hold at FF of the whole sign-off run of route-r5 (+9.5 ps)
    * - Port registers far from the mean clock arrival break the port budgets
      - minor
      - port registers held within 30 ps of the mean arrival
-     - clock check of the sign-off run, not yet made
+     - clock check of the whole sign-off run of route-r5 (0 port registers
+       over)
    * - A read and a write of one context address at one edge
      - minor
      - both clock pins of a context macro on one net, so the old word is

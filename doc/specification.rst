@@ -734,22 +734,18 @@ through every chain of the laid-out netlist and compares every bit.
 In the shift mode every domain runs on ``scan_clk``, so the port budgets and
 the functional crossings count from one mean arrival, which the core tree
 sets. The tile and register trees are shorter, so a chain of buffers ahead of
-the scan input of each of their clock muxes holds ``scan_clk`` back until the
-domain's mean arrival lies within 5 ps of the mean of all registers, taken as
-the average of the gaps at SS and FF. The buffers are on the scan side of the
-mux only, so the functional mode does not see them.
+the scan input of each of their clock muxes holds ``scan_clk`` back. The
+buffers are on the scan side of the mux only, so the functional mode does not
+see them. The count must bring each domain's mean arrival to the mean of all
+registers at SS and FF. In run route-r6 the count is wrong. The shift
+constraints time the functional clock ports as data on ``scan_clk``, and the
+stage read their arrival through the mux together with the tree's, so it
+counted 6.3 ps a buffer where each adds 16 ps. The register domain then
+arrives about 325 ps after the mean at SS. The tile domains were not
+measured alone. A corrected stage (run route-r7) measured the domains alone but
+missed the skew schedule on two macro clock pins, and was not kept.
 
-======== ========= ======= ================ ================
-Clock    Registers Buffers Gap before, SS   Gap after, SS/FF
-======== ========= ======= ================ ================
-tx_clk_a 650       16      106.0 ps         -1.6 / 2.9 ps
-tx_clk_b 650       19      122.9 ps         -3.7 / 10.1 ps
-tx_clk_c 650       20      126.2 ps         -6.9 / 13.9 ps
-reg_clk  53        30      187.1 ps         -1.5 / 10.1 ps
-======== ========= ======= ================ ================
-
-The gaps are placement estimates of run route-r6 (a positive gap is a domain
-ahead of the mean). The functional crossings between domains end on the D pin of a
+The functional crossings between domains end on the D pin of a
 synchronizer's first stage or of a held-data register, and their hold checks
 are cut in the shift constraints. The cut is proved by the scan flop's own
 function: its next state is ``(!D & !SE) | (!D & !SI) | (SE & !SI)`` on the

@@ -11,34 +11,36 @@ installed `signoff` command.
 
 ![routed layout](doc/layout_route.png)
 
-The picture shows the routed layout of run route-r5 (power grid wires left
+The picture shows the routed layout of run route-r6 (power grid wires left
 out): the ten context macros west of the lane logic, the 24 egress macros in
 the eastern third, slot pins on the west edge and tile outputs on the east
 edge.
 
 **The design is not signed off.** It is routed at full size, and one whole
-sign-off run of the routed layout has been made (see below). The RTL is frozen.
-The layout figures come from run route-r5, built by the flow of commit 0d44bfd
-from the RTL of commit d850f3f. The bench figures come from commit 32bd81a.
+sign-off run of a routed layout (route-r5) has been made (see below). The RTL
+is frozen. The layout figures come from run route-r6, built by the flow of
+commit fc692ac (the flow of the current commit is the same) from the RTL of
+commit d850f3f; a CI run on a clean clone of fc692ac reproduced them exactly. The bench figures come from
+commit 32bd81a.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 709 ps at SS with OCV, hold at SS and FF | setup +3.0 ps, hold +7.7 ps on extracted wires in the flow; sign-off's figures are under "Sign-off" | route-r5 |
-| size | about 85,000 placed instances | 157,404 synthesized cells; 176,341 standard cells and 34 macros routed | synth-l1r, route-r5 |
+| core clock | 709 ps at SS with OCV, hold at SS and FF | setup +3.1 ps, hold +3.2 ps on extracted wires in the flow; sign-off's figures are under "Sign-off" | route-r6 |
+| size | about 85,000 placed instances | 157,404 synthesized cells; 177,412 standard cells and 34 macros routed | synth-l1r, route-r6 |
 | lane count | 1 to 2, planned 2 | 1, set from the first synthesis | synth-l1 |
 | throughput | 128 payload bits per lane cycle | 128.00 | bench test=workload |
 | superblock latency | at most 13 core cycles | 12 (13 with a first group of pads), counted from the RTL and not measured; the bench's port figure is a loose upper bound | specification, Latency |
-| macros | 44 at LANES = 2, 34 at LANES = 1 | 34 placed, 44 clock pins on core_clk | route-r5 |
-| outline | about 1.3 to 1 at 62% | core 261.738 x 201.420 um, die 266.058 x 205.740 um, 62.0% of the synthesized area; 66% after repair | synth-l1r, route-r5 |
-| insertion delay | at most 380 ps | 326.3 ps at SS, 218.8 ps at FF | route-r5, clock report |
-| core_clk skew | at most 60 ps | 15.2 ps at SS, 14.0 ps at FF | route-r5, clock report |
-| skew schedule | planned offsets within 100 ps, met within 15 ps | plan -72 ps at SS and -47 ps at FF; 44 of 44 met, worst error 14.0 ps at SS | route-r5, clock report |
-| hold buffers | under 7% of cell area | 1.77% (5,654 cells, 446 um2) | route-r5, clock report |
-| SLVT share | at most 32% of cells | 12.8% | route-r5 |
-| routing | M1 to M7 for signals, no router violation | 94 router violations left at the egress macro pins | route-r5 |
-| scan | every flop on a chain, 24 chains | 28,499 flops, 24 chains, every chain shifts a pattern without a lost bit | route-r5, scan shift |
+| macros | 44 at LANES = 2, 34 at LANES = 1 | 34 placed, 44 clock pins on core_clk | route-r6 |
+| outline | about 1.3 to 1 at 62% | core 261.738 x 201.420 um, die 266.058 x 205.740 um, 62.0% of the synthesized area; 66% after repair | synth-l1r, route-r6 |
+| insertion delay | at most 380 ps | 348.2 ps at SS, 232.3 ps at FF | route-r6, clock report |
+| core_clk skew | at most 60 ps | 15.5 ps at SS, 14.2 ps at FF | route-r6, clock report |
+| skew schedule | at least 65 ps early at SS, planned offsets within 100 ps, met within 15 ps | plan -72 ps at SS and -47 ps at FF; realized -73.5 to -84.5 ps at SS; 44 of 44 met, worst error 12.5 ps at SS | route-r6, clock report |
+| hold buffers | under 7% of cell area | 2.24% (7,125 cells, 569 um2) | route-r6, clock report |
+| SLVT share | at most 32% of cells | 18.7% | route-r6 |
+| routing | M1 to M7 for signals, no router violation | 0 router violations | route-r6 |
+| scan | every flop on a chain, 24 chains | 28,499 flops, 24 chains, every chain shifts a pattern without a lost bit | route-r6, scan shift |
 | coverage | 90% of lines and branches | 99.2% of lines, 97.9% of branches | commit 32bd81a |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | commit 32bd81a |
 | IR drop | 3% per rail | 2.53% | route-r5, sign-off |
@@ -46,12 +48,21 @@ from the RTL of commit d850f3f. The bench figures come from commit 32bd81a.
 ## Sign-off
 
 The whole sign-off run of route-r5 finished in both modes (runs/signoff.rst).
-The functional mode meets setup (+4.5 ps at SS) and hold (+9.5 ps at FF), IR
-drop is 2.53% and power 305.8 mW. The misses, each in signoff/pending with its
-figure: hold in the shift mode (crossings, since cut in the constraints, and
-output hold of 95 ps), 81 routing violations and 3 LVS shorts at the egress
-macro pins, 26 unbuffered input ports, and the latency goal that the bench
-cannot see.
+The functional mode met setup (+4.5 ps at SS) and hold (+9.5 ps at FF), IR
+drop was 2.53% and power 305.8 mW. Its misses were hold in the shift mode,
+81 routing violations and 3 LVS shorts at the egress macro pins, 26 input
+ports without a buffer, and the latency goal that the bench cannot see.
+
+Run route-r6 (runs/route_r6_r7.rst) answers the routing, LVS and port
+buffer misses. On route-r6, sign-off's routing and LVS checks pass (`--only
+routing,lvs`), so their pending rows were taken out. Sign-off's slack and
+electrical checks have not judged route-r6, and no whole run of it was made,
+so those rows stay pending. A timing session of the flow's extracted wires in
+the shift mode shows that the shift-mode clock balance of route-r6 is wrong:
+the register domain arrives about 325 ps late, and the management inputs and
+the register reset miss hold by up to 309 ps at SS. A corrected balance (run
+route-r7) was tried and not kept, because it missed the skew schedule on two
+macro clock pins.
 
 ## What is closed and what is open
 
@@ -61,19 +72,18 @@ frozen, the self-checking testbench (all ten runs pass in sign-off's bench
 check, coverage and mutants meet their bars, and the resets run passes in four
 states with no unknown control output), the constraints for the functional and
 scan shift modes, and the flow through synthesis, floorplan, scan, placement,
-clock tree with the skew schedule, repair at both corners, routing, an ECO on
-extracted wires, fill, GDS, LEF and Liberty views. The project's own checks
-pass on the routed layout: scan shift, clock report (schedule, insertion,
-skew, hold share), SLVT share, floorplan check and equivalence of the final
-netlist with the RTL. Each is shown failing on a bad input.
+clock tree with the skew schedule, repair at both corners, routing, an ECO on extracted wires, fill, GDS, LEF and Liberty views.
+The project's own checks pass on the routed layout: scan shift, clock report
+(schedule, insertion, skew, hold share), SLVT share, floorplan check and
+equivalence of the final netlist with the RTL. Each is shown failing on a bad
+input. The router leaves no violation.
 
-Open, each with its reason in signoff/pending: the router violations at the
-egress macro pins (94 in route-r5; the ECO stage of commit 0aacef3 routes the
-nets in violation again and took a copy of route-r5 to 30 in two rounds), the
-latency figure that the bench cannot see, and the checks that the whole run
-did not pass. Several macro clock pins come out 58 to 65 ps early at SS, within
-15 ps of the plan but short of the 65 ps that the plan aims at. The cell count
-is about twice the planned size (runs/first_synthesis.rst).
+Open, each with its reason in signoff/pending: sign-off's slack and electrical
+checks on the current layout, the shift-mode clock balance above, and the
+latency figure that the bench cannot see. The skew schedule is met, but the routed offsets sit about 6 ps beyond
+the plan of -72 ps at SS, so the worst error is 12.5 ps of the 15 ps allowed.
+The cell count is about twice
+the planned size (runs/first_synthesis.rst).
 
 ## Use
 
