@@ -6,6 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/flow.mk
 include tools/equiv.mk
+include tools/latency_sim.mk
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_COMMON := flow/settings.tcl flow/libs.tcl tools/flow.mk
@@ -19,7 +20,7 @@ LOG_DIR := $(BUILD)/logs
 PYTHON_EXE ?= python3
 
 .PHONY: all synth floorplan place cts route final gds views signoff pins picture versions FORCE
-.PHONY: ci test model-check function early floorplan-check four-state tools-check scan-shift clock-report layout-check slvt-share route-check timing-check
+.PHONY: ci test model-check function early floorplan-check four-state latency tools-check scan-shift clock-report layout-check slvt-share route-check timing-check
 .DELETE_ON_ERROR:
 
 all: final
@@ -199,6 +200,29 @@ four-state:
 	$(call sim_run,$(FOUR_STATE_DIR)/files.f,gfpt_demap_tb,9) +test=resets +seed=9 < /dev/null > $(FOUR_STATE_DIR)/resets.log 2>&1 || (tail -20 $(FOUR_STATE_DIR)/resets.log; exit 1)
 	@grep -q "^BENCH PASS" $(FOUR_STATE_DIR)/resets.log && ! grep -q "BENCH FAIL" $(FOUR_STATE_DIR)/resets.log || (tail -20 $(FOUR_STATE_DIR)/resets.log; exit 1)
 	@echo "four-state resets run: BENCH PASS"
+
+# superblock latency at the egress macros' write ports, a bench of its own outside sign-off's; it
+# must fail on a copy of the RTL with one more register stage in the write path, and on its latency alone
+LATENCY_DIR := $(BUILD)/latency
+LATENCY_BENCH := tb/gfpt_line_pkg.sv tb/latency/gfpt_latency_pkg.sv tb/latency/gfpt_latency_tb.sv
+LATENCY_PATCH := tests/cases/latency_write_stage.patch
+
+latency:
+	@mkdir -p $(LATENCY_DIR)
+	printf '%s\n' $(RTL_FILES) $(LATENCY_BENCH) > $(LATENCY_DIR)/files.f
+	timeout 300 $(call latency_sim_run,$(LATENCY_DIR)/files.f,gfpt_latency_tb,1) < /dev/null > $(LATENCY_DIR)/latency.log 2>&1 || (tail -40 $(LATENCY_DIR)/latency.log; exit 1)
+	@sed -n '/^latency classes/,/^FIGURE/p' $(LATENCY_DIR)/latency.log
+	@grep -q "^LATENCY PASS" $(LATENCY_DIR)/latency.log && ! grep -q "^FAIL " $(LATENCY_DIR)/latency.log || (tail -20 $(LATENCY_DIR)/latency.log; exit 1)
+	@echo "latency run: LATENCY PASS"
+	rm -rf $(LATENCY_DIR)/patched && mkdir -p $(LATENCY_DIR)/patched && cp -R rtl $(LATENCY_DIR)/patched/
+	patch -p1 -s -d $(LATENCY_DIR)/patched < $(LATENCY_PATCH)
+	printf '%s\n' $(patsubst rtl/%,$(LATENCY_DIR)/patched/rtl/%,$(RTL_FILES)) $(LATENCY_BENCH) > $(LATENCY_DIR)/files_patched.f
+	@if timeout 300 $(call latency_sim_run,$(LATENCY_DIR)/files_patched.f,gfpt_latency_tb,1) < /dev/null > $(LATENCY_DIR)/latency_patched.log 2>&1; then \
+	  echo "latency simulation passed a copy with one more register stage in the write path" >&2; exit 1; fi
+	@grep "^FAIL latency: sb_latency_cycles" $(LATENCY_DIR)/latency_patched.log && grep -q "^LATENCY FAIL" $(LATENCY_DIR)/latency_patched.log \
+	  && ! grep "^FAIL " $(LATENCY_DIR)/latency_patched.log | grep -qv "^FAIL latency: " \
+	  || (tail -30 $(LATENCY_DIR)/latency_patched.log; echo "latency simulation did not fail on latency alone on the copy with one more write stage" >&2; exit 1)
+	@echo "latency simulation fails on the copy with one more register stage in the write path, as it must"
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_3_detail_place.def -j $(THREADS) --out $(BUILD)/signoff/early
