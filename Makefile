@@ -155,16 +155,29 @@ $(ROUTE_DIR)/5_3.sha: $(ROUTE_DIR)/5_2_route.odb FORCE
 	$(call stamp,$(ROUTE_DIR)/5_2_route.odb flow/eco.tcl flow/libs_corners.tcl constraints/func.sdc $(FLOW_COMMON))
 
 $(ROUTE_DIR)/5_3_eco.odb: $(ROUTE_DIR)/5_3.sha
-	$(call layout_run,flow/eco.tcl) > $(LOG_DIR)/5_3_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco.log; exit 1)
+	ECO_MODE=func $(call layout_run,flow/eco.tcl) > $(LOG_DIR)/5_3_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco.log; exit 1)
 	@grep "^eco:" $(LOG_DIR)/5_3_eco.log
 
-# extracted timing and the hand-off views
-$(FINAL_DIR)/6.sha: $(ROUTE_DIR)/5_3_eco.odb FORCE
-	$(call stamp,$(ROUTE_DIR)/5_3_eco.odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON))
+# hold repair of the shift mode on extracted wires, as a second ECO
+$(ROUTE_DIR)/5_4.sha: $(ROUTE_DIR)/5_3_eco.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/5_3_eco.odb flow/eco.tcl flow/libs_corners.tcl constraints/shift.sdc $(FLOW_COMMON))
 
-$(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v &: $(FINAL_DIR)/6.sha
+$(ROUTE_DIR)/5_4_eco_shift.odb: $(ROUTE_DIR)/5_4.sha
+	ECO_MODE=shift $(call layout_run,flow/eco.tcl) > $(LOG_DIR)/5_4_eco_shift.log 2>&1 || (tail -20 $(LOG_DIR)/5_4_eco_shift.log; exit 1)
+	@grep "^eco:" $(LOG_DIR)/5_4_eco_shift.log
+
+# extracted timing and the hand-off views
+$(FINAL_DIR)/6.sha: $(ROUTE_DIR)/5_4_eco_shift.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/5_4_eco_shift.odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON))
+
+$(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef &: $(FINAL_DIR)/6.sha
 	$(call layout_run,flow/final.tcl) > $(LOG_DIR)/6_final.log 2>&1 || (tail -20 $(LOG_DIR)/6_final.log; exit 1)
 	@grep -A1 "^== report_wns\|^== report_tns\|^== report_worst_slack" $(FINAL_DIR)/timing.rpt | grep -v "^==\|^--"
+
+# extracted timing of the shift mode
+$(FINAL_DIR)/timing_shift.rpt: $(FINAL_DIR)/$(DESIGN).def flow/shift_timing.tcl flow/libs_corners.tcl constraints/shift.sdc
+	$(call layout_run,flow/shift_timing.tcl) > $(LOG_DIR)/6_shift_timing.log 2>&1 || (tail -20 $(LOG_DIR)/6_shift_timing.log; exit 1)
+	@grep -A1 "^== report_worst_slack" $@ | grep -v "^==\|^--" | sed 's/^/shift mode: /'
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/gds.py
 	klayout -zz -rd design=$(DESIGN) -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd gds_file=$@ -r flow/gds.py > $(LOG_DIR)/6_gds.log 2>&1 || (tail -20 $(LOG_DIR)/6_gds.log; exit 1)
@@ -232,15 +245,17 @@ early: place
 layout-check: final
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid -j $(THREADS) --out $(BUILD)/signoff/layout
 
-# the flow's extracted slack of the functional mode at both corners, held to signoff/pending;
+# the flow's extracted slack of both modes at both corners, held to signoff/pending;
 # sign-off's own slack check takes about 45 minutes here and runs with make signoff
 TIMING_REPORT := $(FINAL_DIR)/timing.rpt
-timing_gate = awk '/^worst slack (max|min)/ { print; if ($$4 < 0) bad = 1 } END { exit bad }' $(TIMING_REPORT) \
+SHIFT_TIMING_REPORT := $(FINAL_DIR)/timing_shift.rpt
+timing_gate = awk '/^worst slack (max|min)/ { print FILENAME ": " $$0; if ($$4 < 0) bad = 1 } END { exit bad }' $(2) \
   || grep -q "^$(DESIGN):slack " $(1) || (echo "negative slack that $(1) does not list" >&2; exit 1)
 
 timing-check: final
-	@test $$(grep -c "^worst slack" $(TIMING_REPORT)) -eq 2 || (echo "no slack figures in $(TIMING_REPORT)" >&2; exit 1)
-	@$(call timing_gate,signoff/pending)
+	@for report in $(TIMING_REPORT) $(SHIFT_TIMING_REPORT); do \
+	  test $$(grep -c "^worst slack" $$report) -eq 2 || { echo "no slack figures in $$report" >&2; exit 1; }; done
+	@$(call timing_gate,signoff/pending,$(TIMING_REPORT) $(SHIFT_TIMING_REPORT))
 	@# the gate must fail on a report with a negative slack and an empty pending list
 	@sed 's/^worst slack min .*/worst slack min -1.0/' $(TIMING_REPORT) > $(BUILD)/timing_bad.rpt
 	@if awk '/^worst slack (max|min)/ { if ($$4 < 0) bad = 1 } END { exit bad }' $(BUILD)/timing_bad.rpt; then \
@@ -249,7 +264,7 @@ timing-check: final
 
 # the router's own violation report of the last routing pass, held to signoff/pending; sign-off's
 # routing check takes too long for CI at this size and runs with make signoff
-ROUTER_REPORT := $(ROUTE_DIR)/5_3_eco_drc.rpt
+ROUTER_REPORT := $(ROUTE_DIR)/5_4_eco_shift_drc.rpt
 route_gate = count=$$(grep -c "^violation type" $(1)); echo "router violations: $$count"; \
   test $$count -eq 0 || grep -q "^$(DESIGN):routing " $(2) || (echo "router violations that $(2) does not list" >&2; exit 1)
 

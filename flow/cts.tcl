@@ -35,7 +35,9 @@ foreach load [$core_root getITerms] {
 }
 puts "cts: [llength [dict keys $endpoints]] macros with [llength [concat {*}[dict values $endpoints]]] clock pins scheduled"
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+# no copies of the clock muxes, because the shift-mode balance delays the scan input of each mux
+# and a copy would take scan_clk undelayed
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_gate_clones
 
 # macro branch
 # the macro clock pins get a tree of their own, hung on the root net beside the clock mux, so that
@@ -119,6 +121,47 @@ while {$offset > $planned + $schedule_trim && $delays < $schedule_max_delays} {
   set offset [macro_offset $endpoints slow]
   puts [format "cts: register tree delayed by %d buffers, mean offset at ss %.1f ps" $delays $offset]
 }
+
+# leaf trim of the macro branch
+# the tree builder balances the branch to its own mean only, so each leaf buffer is then sized to
+# bring its macro clock pins nearest to the plan at both corners, and the branch is kept as it is
+foreach corner {slow fast} { set register_mean($corner) [mean_clock_arrival core_clk $corner] }
+set leaves {}
+dict for {macro pins} $endpoints {
+  foreach pin $pins {
+    foreach load [[[[$block findInst $macro] findITerm $pin] getNet] getITerms] {
+      if {[$load isOutputSignal]} { dict lappend leaves [$load getInst] "$macro/$pin" }
+    }
+  }
+}
+proc leaf_error {pins} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    foreach pin $pins {
+      set error [expr {[arrival $pin $corner] - $::register_mean($corner) - [dict get $::schedule_planned $corner]}]
+      if {abs($error) > abs($worst)} { set worst $error }
+    }
+  }
+  return $worst
+}
+dict for {leaf pins} $leaves {
+  set best [[$leaf getMaster] getName]
+  set best_error [leaf_error $pins]
+  set before $best_error
+  foreach master $schedule_leaf_buffers {
+    $leaf swapMaster [[ord::get_db] findMaster $master]
+    set error [leaf_error $pins]
+    if {abs($error) < abs($best_error)} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $leaf swapMaster [[ord::get_db] findMaster $best]
+  puts [format "cts: leaf %s with %d pins, %s, worst error %.1f to %.1f ps" [$leaf getName] [llength $pins] $best $before $best_error]
+}
+set_dont_touch [get_cells *macro_clock*]
+detailed_placement
+estimate_parasitics -placement
 
 # schedule at both corners
 set schedule [open $stage_dir/schedule.txt w]

@@ -4,10 +4,8 @@ set build $::env(BUILD)
 set stage_dir $build/final
 file mkdir $stage_dir
 set_thread_count $threads
-read_db $build/route/5_3_eco.odb
+read_db $build/route/5_4_eco_shift.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # checks on the routed design
@@ -20,13 +18,17 @@ write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
 write_verilog $stage_dir/$design.v
 write_verilog -include_pwr_gnd $stage_dir/${design}_power.v
-write_sdc $stage_dir/$design.sdc
 write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
 
 # extracted timing at both corners
+# the constraints are read on the extracted wires, because the port budgets take their reference
+# pin from the clock arrivals at that moment
 define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/$design.spef
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+write_sdc $stage_dir/$design.sdc
 set report [open $stage_dir/timing.rpt w]
 foreach command {
   {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 -corner slow}

@@ -101,5 +101,45 @@ foreach inst [$block getInsts] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# clock muxes
+# synthesis maps each clock mux to OA222 in consensus form, which takes scan_clk and the functional
+# clock on two pins each; the timer then gives the mux's early and late arrivals from different
+# pins, about 50 ps apart at SS, and port paths carry that spread with no reconvergence credit.
+# Each mux is rebuilt as AO22, select and clock on one pin each, with the same function.
+foreach port $mux_clock_ports {
+  set port_net [[$block findBTerm $port] getNet]
+  set scan_net [[$block findBTerm scan_clk] getNet]
+  set loads [lmap load [$port_net getITerms] { $load getInst }]
+  set mux [lindex $loads 0]
+  if {[llength [lsort -unique $loads]] != 1 || ![string match OA222* [[$mux getMaster] getName]]} {
+    error "clock mux: $port does not reach one OA222 alone"
+  }
+  set pairs {}
+  foreach group {A B C} {
+    set nets [lmap pin {1 2} { [$mux findITerm $group$pin] getNet }]
+    lappend pairs $nets
+  }
+  set scan_select ""
+  set func_select ""
+  foreach nets $pairs {
+    set names [lmap net $nets { $net getName }]
+    set has_scan [expr {[$scan_net getName] in $names}]
+    set has_func [expr {[$port_net getName] in $names}]
+    if {$has_scan && !$has_func} { set func_select [lindex $nets [expr {1 - [lsearch $names [$scan_net getName]]}]] }
+    if {$has_func && !$has_scan} { set scan_select [lindex $nets [expr {1 - [lsearch $names [$port_net getName]]}]] }
+  }
+  if {$scan_select eq "" || $func_select eq ""} { error "clock mux: the OA222 of $port is not a two-clock mux" }
+  set output [[$mux findITerm Y] getNet]
+  set name [$mux getName]
+  odb::dbInst_destroy $mux
+  set cell [odb::dbInst_create $block [$db findMaster $mux_clock_cell] $name]
+  [$cell findITerm A1] connect $scan_select
+  [$cell findITerm A2] connect $scan_net
+  [$cell findITerm B1] connect $func_select
+  [$cell findITerm B2] connect $port_net
+  [$cell findITerm Y] connect $output
+  puts "clock mux: $port through $name, now $mux_clock_cell, scan select [$scan_select getName], functional select [$func_select getName]"
+}
+
 write_db $stage_dir/2_1_floorplan.odb
 write_def $stage_dir/2_1_floorplan.def

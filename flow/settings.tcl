@@ -23,6 +23,10 @@ set pin_pitch 2.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
+# clock muxes
+set mux_clock_ports {core_clk tx_clk_a tx_clk_b tx_clk_c reg_clk}
+set mux_clock_cell AO22x2_ASAP7_75t_SL
+
 # power grid
 set rail_pitch 0.54
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
@@ -61,6 +65,7 @@ set shift_balanced_clocks {tx_clk_a tx_clk_b tx_clk_c reg_clk}
 set shift_balance_buffer BUFx2_ASAP7_75t_SL
 set shift_balance_tolerance 5
 set shift_balance_max_buffers 40
+set shift_hold_margin 10
 
 # skew schedule
 # planned offset of every macro clock pin on core_clk from the mean register arrival, per corner
@@ -69,12 +74,14 @@ set macro_clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_
 set macro_cluster_size 6
 set macro_cluster_diameter 90
 set schedule_trim 3
-set schedule_max_delays 3
+set schedule_max_delays 4
+set schedule_leaf_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set schedule_root_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # timing repair
 set hold_margin 5
-set eco_hold_margin 3
+set eco_hold_margin 5
+set eco_timing_rounds 3
 set eco_reroute_rounds 4
 set macro_net_layers M2-M4
 set setup_margin 0

@@ -7,6 +7,11 @@ read_db $stage_dir/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
+
+# functional clock ports held
+# the shift constraints time these ports as data on scan_clk, and their arrival through the
+# mux would mix with the tree's own at the register clock pins, so this session holds them
+set_case_analysis 0 [get_ports {core_clk tx_clk_a tx_clk_b tx_clk_c reg_clk}]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
@@ -61,6 +66,19 @@ proc tree_nets {net} {
   return $nets
 }
 
+# legalization of new cells alone
+# every cell placed before this stage is held where it is, so that the functional trees and their
+# wires stay as the clock-tree stage left them, and only the balance and hold buffers move
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { lappend placed $inst }
+}
+proc legalize {} {
+  foreach inst $::placed { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  foreach inst $::placed { $inst setPlacementStatus PLACED }
+}
+
 set scan_nets [tree_nets [[$block findBTerm scan_clk] getNet]]
 set domains {}
 foreach port $shift_balanced_clocks {
@@ -100,24 +118,47 @@ set report [open $stage_dir/shift_balance.txt w]
 puts $report "# domain sinks buffers gap-before-slow gap-before-fast gap-after-slow gap-after-fast (ps)"
 dict for {port domain} $domains {
   lassign $domain mux scan_pins sinks
+  set step 0.0
   set before_slow [gap $sinks slow]
   set before_fast [gap $sinks fast]
+  set location [lmap value [$mux getLocation] { expr {$value / double([$block getDbUnitsPerMicron])} }]
   set count 0
   set gap_slow $before_slow
   set gap_fast $before_fast
-  while {($gap_slow + $gap_fast) / 2 > $shift_balance_tolerance && $count < $shift_balance_max_buffers} {
-    set buffer [insert_buffer -buffer_cell $shift_balance_buffer -load_pins [get_pins $scan_pins] \
-      -location [lmap value [$mux getLocation] { expr {$value / double([$block getDbUnitsPerMicron])} }] \
-      -buffer_name shift_delay -net_name shift_delay]
-    set_dont_touch $buffer
-    incr count
-    estimate_parasitics -placement
-    set last [expr {$gap_slow + $gap_fast}]
-    set gap_slow [gap $sinks slow]
-    set gap_fast [gap $sinks fast]
-    if {$gap_slow + $gap_fast >= $last} { error "shift balance: a buffer at the mux of $port gains nothing" }
+  if {($before_slow + $before_fast) / 2 > $shift_balance_tolerance} {
+    # the first buffer also sharpens the slew at the mux, so the first two set no step; a buffer
+    # adds more as the chain grows and spreads out, so each batch after them takes half of the gap
+    # that the last measured step leaves, and single buffers close it to within half a step
+    set gap [expr {($before_slow + $before_fast) / 2}]
+    set batch 2
+    while {$count + $batch <= $shift_balance_max_buffers} {
+      for {set index 0} {$index < $batch} {incr index} {
+        set_dont_touch [insert_buffer -buffer_cell $shift_balance_buffer -load_pins [get_pins $scan_pins] \
+          -location $location -buffer_name shift_delay -net_name shift_delay]
+      }
+      incr count $batch
+      legalize
+      estimate_parasitics -placement
+      set gap_slow [gap $sinks slow]
+      set gap_fast [gap $sinks fast]
+      if {$count == 2} {
+        set gap [expr {($gap_slow + $gap_fast) / 2}]
+        puts [format "shift balance: %s at 2 buffers, gap %.1f ps" $port $gap]
+        if {$gap <= $shift_balance_tolerance} break
+        set batch 1
+        continue
+      }
+      set step [expr {($gap - ($gap_slow + $gap_fast) / 2) / $batch}]
+      set gap [expr {($gap_slow + $gap_fast) / 2}]
+      puts [format "shift balance: %s at %d buffers, gap %.1f ps, %.1f ps a buffer" $port $count $gap $step]
+      if {$step <= 1.0} { error "shift balance: a buffer at the mux of $port gains [format %.1f $step] ps" }
+      if {$gap <= $step / 2} break
+      set batch [expr {max(1, int($gap / $step / 2))}]
+    }
   }
-  if {($gap_slow + $gap_fast) / 2 > $shift_balance_tolerance} { error "shift balance: $port is still [format %.1f $gap_slow] ps early at ss" }
+  if {abs($gap_slow + $gap_fast) / 2 > $shift_balance_tolerance + $step} {
+    error "shift balance: $port ends [format %.1f $gap_slow] ps at ss and [format %.1f $gap_fast] ps at ff from the mean"
+  }
   set after_fast $gap_fast
   puts [format "shift balance: %s, %d sinks, %d buffers, gap at ss %.1f to %.1f ps, at ff %.1f to %.1f ps" \
     $port [llength $sinks] $count $before_slow $gap_slow $before_fast $after_fast]
@@ -129,9 +170,20 @@ dict for {port domain} $domains {
   lassign $domain mux scan_pins sinks
   puts $report [format "# %s gap at ss %.1f ps, at ff %.1f ps" $port [gap $sinks slow] [gap $sinks fast]]
 }
+
+# hold repair in the shift mode
+# the balance leaves each domain within about one buffer of the mean, so the ports and the reset
+# paths that still miss hold on scan_clk get delay cells; the functional mode is repaired after this
+with_output_to_variable before {report_worst_slack -min -digits 1}
+repair_timing -hold -hold_margin $shift_hold_margin
+legalize
+estimate_parasitics -placement
+with_output_to_variable after {report_worst_slack -min -digits 1}
+puts $report "# shift hold before repair: [string trim $before]"
+puts $report "# shift hold after repair: [string trim $after]"
+puts "shift balance: hold before repair [string trim $before], after [string trim $after]"
 close $report
 
-detailed_placement
 check_placement -verbose
 
 write_db $stage_dir/4_2_shift_balance.odb
