@@ -30,9 +30,13 @@ floorplan: $(FLOORPLAN_DIR)/2_3_scan_swap.odb
 place: $(PLACE_DIR)/3_3_detail_place.odb $(PLACE_DIR)/place.png
 
 cts: $(CTS_DIR)/4_2_shift_balance.odb
-route: $(ROUTE_DIR)/5_3_eco.odb
-final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/route.png views
-views: $(FINAL_DIR)/$(DESIGN)_slow.lib $(FINAL_DIR)/$(DESIGN)_fast.lib
+route: $(ROUTE_DIR)/5_4_eco_shift.odb
+final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/timing_shift.rpt $(FINAL_DIR)/route.png $(FINAL_DIR)/floorplan.png views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+views: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN).v \
+  $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN)_$(corner).lib $(FINAL_DIR)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/$(DESIGN)_$(mode).sdc)
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
 versions:
@@ -183,9 +187,31 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/gds.py
 	klayout -zz -rd design=$(DESIGN) -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd gds_file=$@ -r flow/gds.py > $(LOG_DIR)/6_gds.log 2>&1 || (tail -20 $(LOG_DIR)/6_gds.log; exit 1)
 	@grep "^gds:" $(LOG_DIR)/6_gds.log
 
-# port timing models, one session a corner
-$(FINAL_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/$(DESIGN).def flow/timing_model.tcl
+# abstract; the final stage writes one of its own ahead of its SPEF, which this one replaces
+$(FINAL_DIR)/$(DESIGN).lef: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef flow/abstract.tcl flow/settings.tcl
+	$(call layout_run,flow/abstract.tcl) > $(LOG_DIR)/6_abstract.log 2>&1 || (tail -20 $(LOG_DIR)/6_abstract.log; exit 1)
+	@grep "^abstract:" $(LOG_DIR)/6_abstract.log
+
+# the kit's extraction rules have a single corner, so each corner's file is the same extraction
+$(FINAL_DIR)/$(DESIGN)_%.spef: $(FINAL_DIR)/$(DESIGN).spef
+	sed '1a // the extraction rules of the kit have one corner: the slow, typical and fast files hold the same extraction' $< > $@
+
+# port timing models: the tool's model and the block's own timing over a grid, one session a corner,
+# then every table of the model from that grid
+MODEL_INPUTS := flow/timing_model.tcl flow/port_timing.tcl flow/corner_libs.tcl flow/settings.tcl constraints/func.sdc constraints/scan_chains.tcl
+$(FINAL_DIR)/model/grid_%.txt $(FINAL_DIR)/model/$(DESIGN)_%.lib: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN)_%.spef $(MODEL_INPUTS)
 	MODEL_CORNER=$* $(call layout_run,flow/timing_model.tcl) > $(LOG_DIR)/6_model_$*.log 2>&1 || (tail -20 $(LOG_DIR)/6_model_$*.log; exit 1)
+	@grep "^timing model:" $(LOG_DIR)/6_model_$*.log
+
+$(FINAL_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/model/grid_%.txt $(FINAL_DIR)/model/$(DESIGN)_%.lib flow/port_model.py constraints/func.sdc constraints/shift.sdc
+	python3 flow/port_model.py --model $(FINAL_DIR)/model/$(DESIGN)_$*.lib --grid $(FINAL_DIR)/model/grid_$*.txt \
+	  --constraints constraints/func.sdc --constraints constraints/shift.sdc --output $@ \
+	  --note "every table is the routed block's own timing at this corner in the functional mode, derates included; the reset inputs' setup leaves out the clock latency, as their bound does"
+
+# constraints of each mode as the final database reads them
+$(FINAL_DIR)/$(DESIGN)_%.sdc: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef flow/mode_sdc.tcl flow/libs_corners.tcl constraints/%.sdc constraints/scan_chains.tcl
+	VIEW_MODE=$* $(call layout_run,flow/mode_sdc.tcl) > $(LOG_DIR)/6_sdc_$*.log 2>&1 || (tail -20 $(LOG_DIR)/6_sdc_$*.log; exit 1)
+	@grep "^mode sdc:" $(LOG_DIR)/6_sdc_$*.log
 
 $(FINAL_DIR)/route.png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -275,6 +301,40 @@ route-check: final
 	@if ( $(call route_gate,tests/cases/router_report_bad.rpt,/dev/null) ) > /dev/null 2>&1; then \
 	  echo "route check passed a violation with an empty pending list" >&2; exit 1; fi
 	@echo "route check fails on a violation that the pending list leaves out, as it must"
+
+# the LEF against the DEF, and each model's arcs against the block's own timing at its corner
+VIEW_CHECK_DIR := $(FINAL_DIR)/check
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+VIEW_CHECK = python3 flow/check_views.py --def $(FINAL_DIR)/$(DESIGN).def \
+  --kit-lef $(KIT_LEF)/asap7_tech_1x_201209.lef --kit-lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  --constraints constraints/func.sdc --constraints constraints/shift.sdc
+VIEW_CHECK_CORNERS = $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(FINAL_DIR)/$(DESIGN)_$(corner).lib \
+  $(VIEW_CHECK_DIR)/layout_$(corner).txt $(VIEW_CHECK_DIR)/model_$(corner).txt)
+
+$(VIEW_CHECK_DIR)/layout_%.txt: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN)_%.spef flow/view_timing.tcl flow/port_timing.tcl flow/corner_libs.tcl constraints/func.sdc constraints/scan_chains.tcl
+	@mkdir -p $(LOG_DIR)
+	VIEW_CORNER=$* VIEW_SOURCE=layout $(call layout_run,flow/view_timing.tcl) > $(LOG_DIR)/view_layout_$*.log 2>&1 || (tail -20 $(LOG_DIR)/view_layout_$*.log; exit 1)
+
+$(VIEW_CHECK_DIR)/model_%.txt: $(FINAL_DIR)/$(DESIGN)_%.lib $(FINAL_DIR)/$(DESIGN).v flow/view_timing.tcl flow/port_timing.tcl constraints/func.sdc constraints/scan_chains.tcl
+	VIEW_CORNER=$* VIEW_SOURCE=model $(call layout_run,flow/view_timing.tcl) > $(LOG_DIR)/view_model_$*.log 2>&1 || (tail -20 $(LOG_DIR)/view_model_$*.log; exit 1)
+
+view-check: views $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/layout_$(corner).txt $(VIEW_CHECK_DIR)/model_$(corner).txt)
+	$(VIEW_CHECK) --lef $(FINAL_DIR)/$(DESIGN).lef $(VIEW_CHECK_CORNERS)
+	@# the check must fail on a copy of the LEF with one pin moved by 2 um
+	python3 tests/cases/bad_views.py lef --pin core_clk --move 2.0 $(FINAL_DIR)/$(DESIGN).lef $(VIEW_CHECK_DIR)/moved_pin.lef
+	@if $(VIEW_CHECK) --lef $(VIEW_CHECK_DIR)/moved_pin.lef $(VIEW_CHECK_CORNERS) > $(LOG_DIR)/view_check_moved_pin.log 2>&1; then \
+	  echo "view check passed a moved pin" >&2; exit 1; fi
+	@grep "pin core_clk" $(LOG_DIR)/view_check_moved_pin.log && tail -1 $(LOG_DIR)/view_check_moved_pin.log
+	@echo "view check fails on a moved pin, as it must"
+	@# and on a copy of the slow model with the setup of one input 5 ps longer
+	python3 tests/cases/bad_views.py liberty --pin 'slot_data[0]' --arc setup_rising --add 5 $(FINAL_DIR)/$(DESIGN)_slow.lib $(VIEW_CHECK_DIR)/changed_arc_slow.lib
+	VIEW_CORNER=slow VIEW_SOURCE=model VIEW_LIBERTY=$(VIEW_CHECK_DIR)/changed_arc_slow.lib VIEW_TABLE=$(VIEW_CHECK_DIR)/model_changed_arc_slow.txt \
+	  $(call layout_run,flow/view_timing.tcl) > $(LOG_DIR)/view_model_changed_arc.log 2>&1 || (tail -20 $(LOG_DIR)/view_model_changed_arc.log; exit 1)
+	@if $(VIEW_CHECK) --lef $(FINAL_DIR)/$(DESIGN).lef --corner slow $(VIEW_CHECK_DIR)/changed_arc_slow.lib \
+	  $(VIEW_CHECK_DIR)/layout_slow.txt $(VIEW_CHECK_DIR)/model_changed_arc_slow.txt > $(LOG_DIR)/view_check_changed_arc.log 2>&1; then \
+	  echo "view check passed a changed arc" >&2; exit 1; fi
+	@grep "setup of slot_data\[0\]" $(LOG_DIR)/view_check_changed_arc.log && tail -1 $(LOG_DIR)/view_check_changed_arc.log
+	@echo "view check fails on a changed arc, as it must"
 
 floorplan-check: place
 	openroad -python -exit flow/check_floorplan.py $(PLACE_DIR)/3_3_detail_place.def $(PLACE_DIR)/scan_chains.txt > $(LOG_DIR)/floorplan_check.log 2>&1 || (cat $(LOG_DIR)/floorplan_check.log; exit 1)
