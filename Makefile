@@ -75,6 +75,18 @@ flow/pin_order.txt: $(BUILD)/pins.sha
 
 pins: flow/pin_order.txt
 
+# pin table of the integration notes, generated from the pin order
+# (python3 flow/integration_pins.py --update doc/integration.rst rewrites it)
+pin-table:
+	@mkdir -p $(BUILD)
+	python3 flow/integration_pins.py --pins flow/pin_order.txt --check doc/integration.rst
+	@# the check must fail on a copy whose table lists the slot data pins in reverse
+	@sed 's/slot_data\[127:0\]/slot_data[0:127]/' doc/integration.rst > $(BUILD)/integration_bad.rst
+	@if python3 flow/integration_pins.py --pins flow/pin_order.txt --check $(BUILD)/integration_bad.rst > $(BUILD)/pin_table_bad.log 2>&1; then \
+	  echo "pin table check passed a table with the slot data pins reversed" >&2; exit 1; fi
+	@grep "^[-+]west .*slot_data" $(BUILD)/pin_table_bad.log
+	@echo "pin table check fails on a copy with the slot data pins reversed, as it must"
+
 # floorplan, power grid, scan flops
 $(FLOORPLAN_DIR)/2_1.sha: $(SYNTH_DIR)/$(DESIGN).v flow/pin_order.txt FORCE
 	$(call stamp,$(SYNTH_DIR)/$(DESIGN).v flow/pin_order.txt flow/floorplan.tcl flow/floorplan.py constraints/func.sdc $(FLOW_COMMON))
@@ -363,19 +375,40 @@ floorplan-check: place
 DATABASE ?= $(FINAL_DIR)/$(DESIGN).odb
 CLOCK_REPORT ?= $(dir $(DATABASE))clock_report.txt
 CLOCK_DIR := $(BUILD)/clock
+SKEW_SCHEDULE ?= $(CLOCK_DIR)/skew_schedule.rst
 
 clock-report:
 	@mkdir -p $(LOG_DIR) $(CLOCK_DIR)
-	DATABASE=$(DATABASE) CLOCK_REPORT=$(CLOCK_REPORT) $(call layout_run,flow/clock_report.tcl) > $(LOG_DIR)/clock_report.log 2>&1 \
+	DATABASE=$(DATABASE) CLOCK_REPORT=$(CLOCK_REPORT) SKEW_SCHEDULE=$(SKEW_SCHEDULE) $(call layout_run,flow/clock_report.tcl) > $(LOG_DIR)/clock_report.log 2>&1 \
 	  || (grep "^clock report: \|^Error" $(LOG_DIR)/clock_report.log; exit 1)
 	@grep "^clock report: [0-9]" $(LOG_DIR)/clock_report.log
 	@# the report must fail on a plan that the layout misses and on one beyond 100 ps
-	@if DATABASE=$(DATABASE) CLOCK_REPORT=$(CLOCK_DIR)/clock_report_bad.txt SCHEDULE_PLANNED="slow -20 fast -120" \
+	@if DATABASE=$(DATABASE) CLOCK_REPORT=$(CLOCK_DIR)/clock_report_bad.txt SKEW_SCHEDULE=$(CLOCK_DIR)/skew_schedule_bad_plan.rst SCHEDULE_PLANNED="slow -20 fast -120" \
 	  $(call layout_run,flow/clock_report.tcl) > $(LOG_DIR)/clock_report_bad.log 2>&1; then \
 	  echo "clock report passed a wrong plan" >&2; exit 1; fi
 	@grep -q "off its plan at slow" $(CLOCK_DIR)/clock_report_bad.txt && grep -q "beyond 100 ps" $(CLOCK_DIR)/clock_report_bad.txt \
 	  || (tail -5 $(LOG_DIR)/clock_report_bad.log; exit 1)
 	@echo "clock report fails on a wrong plan, as it must"
+
+# skew schedule table
+# the committed table must be the one that the clock report writes from the final layout
+SCHEDULE_TABLE := doc/skew_schedule.rst
+schedule_check = diff -u $(1) $(2) > $(3) || (cat $(3); echo "skew schedule: $(1) differs from the table of $(DATABASE)" >&2; exit 1)
+
+skew-schedule: clock-report
+	@$(call schedule_check,$(SCHEDULE_TABLE),$(SKEW_SCHEDULE),$(CLOCK_DIR)/skew_schedule.diff)
+	@echo "skew schedule: $(SCHEDULE_TABLE) is the table of $(DATABASE)"
+	@# the check must fail on a copy of the committed table with one realized offset changed
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, count = re.subn(r"(?m)^((?:\S+ +){3}(?:-?[0-9.]+ +){2})(-?[0-9]+\.[0-9])", \
+	    lambda match: match.group(1) + "%.1f" % (float(match.group(2)) - 1.0), text, count=1); \
+	  count == 1 or sys.exit("no realized offset in " + sys.argv[1]); open(sys.argv[2], "w").write(text)' \
+	  $(SCHEDULE_TABLE) $(CLOCK_DIR)/skew_schedule_bad.rst
+	@if ( $(call schedule_check,$(CLOCK_DIR)/skew_schedule_bad.rst,$(SKEW_SCHEDULE),$(CLOCK_DIR)/skew_schedule_bad.diff) ) > /dev/null 2>&1; then \
+	  echo "skew schedule check passed a table with a changed figure" >&2; exit 1; fi
+	@test $$(grep -c "^-[^-]" $(CLOCK_DIR)/skew_schedule_bad.diff) -eq 1 && grep "^[-+][^-+]" $(CLOCK_DIR)/skew_schedule_bad.diff \
+	  || (cat $(CLOCK_DIR)/skew_schedule_bad.diff; exit 1)
+	@echo "skew schedule check fails on a copy with one changed figure, as it must"
 
 # scan shift simulation of the laid-out netlist
 include tools/scan_sim.mk

@@ -686,14 +686,35 @@ egress macros, write clock,   -72 ps    -47 ps    50 ps macro hold with few
 An offset is the midway arrival (early and late averaged) at the clock pin
 less the mean midway arrival over the registers of ``core_clk`` at the same
 corner. Each realized offset must lie within 15 ps of its plan at that corner,
-and every offset stays within the 100 ps allowed. The branch scales with the
-corner by about 0.63, less than its buffers alone because its wires do not
-scale, so one figure cannot serve both corners. The write paths start from
-registers beside the macros, so they can spare the 72 ps. The tile and
-register trees are small and built for slew, and the egress read inputs on
-the tile clocks get hold cells. The clock report of the final layout gives
-the planned and realized offset of every endpoint at SS and FF, and the
-hold-buffer share of the cell area.
+and every offset stays within the 100 ps allowed, so no plan may lie more than
+85 ps early.
+
+The plan follows from the macros' typical view, which gives 50 ps of setup and
+hold on every input and 218 ps from the read clock to the read data, or 240 ps
+with the derate. Every macro clock pin should run at least 65 ps early at SS,
+so that the context read data reaches the bypass sooner. The branch spreads
+its pins over about 14 ps at SS (-78.0 to -64.5 ps in run cts-branch), so the
+mean is planned half that spread beyond 65 ps, at -72 ps. The read data then
+arrives 168 ps after the mean register clock, and the write paths, which start
+from registers beside the macros, keep 709 - 20 - 50 - 72 = 567 ps for their
+logic and wires.
+
+The branch scales with the corner by about 0.63, less than its buffers alone
+because its wires do not scale, so one figure cannot serve both corners. The
+SS plan scales to -45 ps at FF, and the FF plan of -47 ps lies within 2 ps of
+that (run route-r6 realized a mean of -49.1 ps at FF). At FF a write input
+must hold for 50 ps plus the 8 ps hold uncertainty after a macro clock that
+comes 47 ps early, which is 11 ps after the clock of the launching register.
+The scan flop's own clock-to-output delay of about 30 ps at FF covers that,
+so the macro hold needs few delay cells.
+
+The tile and register trees are small and built for slew, and the egress read
+inputs on the tile clocks get hold cells. The skew schedule table ("Skew
+schedule of the final layout", section "Scheduled endpoints") gives the
+planned and realized offset of every endpoint at SS and FF, and its section
+"Hold buffers" gives the hold-buffer share of the cell area. The clock report
+writes that table from the final layout, and ``make signoff`` fails when the
+committed table differs from it.
 
 Port budgets
 ~~~~~~~~~~~~

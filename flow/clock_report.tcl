@@ -7,10 +7,12 @@ set database $::env(BUILD)/final/$design.odb
 if {[info exists ::env(DATABASE)]} { set database $::env(DATABASE) }
 set report_file [file join [file dirname $database] clock_report.txt]
 if {[info exists ::env(CLOCK_REPORT)]} { set report_file $::env(CLOCK_REPORT) }
+set schedule_file [file join [file dirname $report_file] skew_schedule.rst]
+if {[info exists ::env(SKEW_SCHEDULE)]} { set schedule_file $::env(SKEW_SCHEDULE) }
 # a plan given in the environment replaces the settings, so that a wrong plan can be held against a layout
 if {[info exists ::env(SCHEDULE_PLANNED)]} { set schedule_planned $::env(SCHEDULE_PLANNED) }
 set_thread_count $threads
-file delete $report_file
+file delete $report_file $schedule_file
 if {![file isfile $database]} { error "clock report: no database at $database" }
 
 read_db $database
@@ -111,6 +113,7 @@ line "out the macros."
 # scheduled endpoints
 # every macro clock pin that core_clk reaches is scheduled, and a macro clock pin that no clock reaches is a fault
 set endpoints {}
+set domains {}
 set unclocked {}
 dict for {name inst} $macros {
   foreach pin [get_pins -of_objects [get_cells $name] -filter is_clock] {
@@ -125,12 +128,14 @@ dict for {name inst} $macros {
       }
     }
     dict set endpoints [get_full_name $pin] $driver
+    dict set domains [get_full_name $pin] [join [lsort $clocks] ,]
   }
 }
 if {![dict size $endpoints]} { error "clock report: no macro clock pin on core_clk" }
 set endpoints [lsort -dictionary -stride 2 -index 0 $endpoints]
 set endpoint_width [tcl::mathfunc::max 8 {*}[lmap pin [dict keys $endpoints] { string length $pin }]]
 set driver_width [tcl::mathfunc::max 6 {*}[lmap driver [dict values $endpoints] { string length $driver }]]
+set domain_width [tcl::mathfunc::max 6 {*}[lmap domain [dict values $domains] { string length $domain }]]
 
 line
 line "Skew schedule"
@@ -139,21 +144,30 @@ line "An offset is the arrival at the endpoint less the mean register arrival of
 line "core_clk at the same corner. Each realized offset must lie within 15 ps of its"
 line "plan, and no plan may lie beyond 100 ps either way."
 line
-set heading [format "%-*s  %-*s" $endpoint_width "" $driver_width ""]
+set heading [format "%-*s  %-*s  %-*s" $endpoint_width "" $domain_width "" $driver_width ""]
 foreach corner $corners { append heading [format "  %-24s" [label $corner]] }
 line $heading
-set heading [format "%-*s  %-*s" $endpoint_width endpoint $driver_width driver]
+set heading [format "%-*s  %-*s  %-*s" $endpoint_width endpoint $domain_width domain $driver_width driver]
 foreach corner $corners { append heading [format "  %7s %8s %7s" planned realized error] }
 line "$heading  result"
 set schedule_met 0
+set schedule_rows {}
+foreach corner $corners { set worst_error($corner) 0.0 }
 dict for {pin driver} $endpoints {
-  set row [format "%-*s  %-*s" $endpoint_width $pin $driver_width $driver]
+  set row [format "%-*s  %-*s  %-*s" $endpoint_width $pin $domain_width [dict get $domains $pin] $driver_width $driver]
+  set planned_row {}
+  set realized_row {}
+  set error_row {}
   set ok 1
   foreach corner $corners {
     set planned [dict get $schedule_planned $corner]
     set realized [expr {[arrival $pin core_clk $corner] - $core_mean($corner)}]
     set error [expr {$realized - $planned}]
     append row [format "  %7s %8.1f %7.1f" $planned $realized $error]
+    lappend planned_row $planned
+    lappend realized_row [format %.1f $realized]
+    lappend error_row [format %.1f $error]
+    if {abs($error) > abs($worst_error($corner))} { set worst_error($corner) $error }
     if {abs($error) > 15} {
       miss [format "%s is %+.1f ps off its plan at %s" $pin $error $corner]
       set ok 0
@@ -165,6 +179,9 @@ dict for {pin driver} $endpoints {
   }
   line "$row  [verdict $ok]"
   incr schedule_met $ok
+  set slash [string last / $pin]
+  lappend schedule_rows [list [string range $pin 0 [expr {$slash - 1}]] [string range $pin [expr {$slash + 1}] end] \
+    [dict get $domains $pin] {*}$planned_row {*}$realized_row {*}$error_row [expr {$ok ? "yes" : "no"}]]
 }
 foreach pin $unclocked { miss "macro clock pin $pin has no clock" }
 line
@@ -209,9 +226,12 @@ line "from the cell outlines. Taps and fill are left out of both, and so are the
 line "macros. The share must stay under 7%."
 line
 line [format "%-24s %7s %10s" cell count "area, um2"]
+set hold_rows {}
 foreach {name count} [lsort -stride 2 -index 0 $hold_cells] {
   set master [[ord::get_db] findMaster $name]
-  line [format "%-24s %7d %10.1f" $name $count [expr {$count * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]]
+  set area [expr {$count * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  line [format "%-24s %7d %10.1f" $name $count $area]
+  lappend hold_rows [list $name $count [format %.1f $area]]
 }
 line [format "%-24s %7d %10.1f" "hold buffers" $hold_count $hold_area]
 line [format "%-24s %7d %10.1f" "standard cells" $cell_count $cell_area]
@@ -427,7 +447,64 @@ set file [open $report_file w]
 puts $file [join $lines \n]
 close $file
 
+# skew schedule table
+# the table names its database from the build folder and holds no time, so that two reports of one layout write the same file
+proc table {header rows} {
+  set widths [lmap cell $header { string length $cell }]
+  foreach row $rows {
+    set widths [lmap width $widths cell $row { expr {max($width, [string length $cell])} }]
+  }
+  set rule [join [lmap width $widths { string repeat = $width }] "  "]
+  set text [list $rule [string trimright [join [lmap width $widths cell $header { format %-*s $width $cell }] "  "]] $rule]
+  foreach row $rows {
+    lappend text [string trimright [join [lmap width $widths cell $row { format %-*s $width $cell }] "  "]]
+  }
+  lappend text $rule
+}
+proc corner_name {corner} {
+  if {[dict exists $::process $corner]} { return [dict get $::process $corner] }
+  return $corner
+}
+set build_dir [file dirname [file normalize [file join $::env(BUILD) final]]]
+set database_name [file normalize $database]
+if {[string first $build_dir/ $database_name] == 0} {
+  set database_name "[string range $database_name [string length $build_dir/] end] of the build folder"
+}
+set title "Skew schedule of the final layout"
+set header {Instance Pin Domain}
+foreach kind {Planned Realized Error} {
+  foreach corner $corners { lappend header "$kind [corner_name $corner]" }
+}
+lappend header Met
+set worst_text [join [lmap corner $corners { format "%+.1f ps at %s" $worst_error($corner) [corner_name $corner] }] " and "]
+set schedule_lines [list \
+  ".. Generated by the clock report (flow/clock_report.tcl) from $database_name. Do not edit by hand." \
+  "" $title [string repeat = [string length $title]] "" \
+  "The figures are read from the layout $database_name, with parasitics $parasitics." \
+  "An arrival is midway between the early and late arrival of the rising clock edge at a pin, with the derates of the func constraints." \
+  "An offset is the arrival at the endpoint less the mean register arrival of core_clk at the same corner, in ps." \
+  "An endpoint meets its plan when every realized offset lies within 15 ps of the plan and no plan lies beyond 100 ps either way." \
+  "" "Scheduled endpoints" "-------------------" ""]
+lappend schedule_lines {*}[table $header $schedule_rows] ""
+lappend schedule_lines "$schedule_met of [dict size $endpoints] endpoints meet their plan. The largest errors are $worst_text."
+if {[llength $unclocked]} {
+  lappend schedule_lines "" "These macro clock pins have no clock: [join $unclocked {, }]."
+}
+lappend schedule_lines "" "Hold buffers" "------------" "" \
+  "The share is the area of the hold buffers over that of all standard cells, from the cell outlines." \
+  "Taps, fill and macros are left out, and the share must stay under 7%." ""
+set hold_table $hold_rows
+lappend hold_table [list "hold buffers" $hold_count [format %.1f $hold_area]]
+lappend hold_table [list "standard cells" $cell_count [format %.1f $cell_area]]
+lappend schedule_lines {*}[table {Cell Count {Area (um2)}} $hold_table] ""
+lappend schedule_lines [format "The hold buffers take %.2f%% of the standard-cell area, %s." \
+  $hold_share [expr {$hold_count && $hold_share < 7.0 ? "which meets the limit" : "which misses the limit"}]]
+set file [open $schedule_file w]
+puts $file [join $schedule_lines \n]
+close $file
+
 puts "clock report: written to $report_file"
+puts "clock report: skew schedule table written to $schedule_file"
 foreach failure $failures { puts "clock report: missed: $failure" }
 puts [format "clock report: %d of %d endpoints on plan, hold buffers %.2f%%, %d targets missed" $schedule_met [dict size $endpoints] $hold_share [llength $failures]]
 if {[llength $failures]} { exit 1 }
