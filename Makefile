@@ -20,7 +20,7 @@ LOG_DIR := $(BUILD)/logs
 PYTHON_EXE ?= python3
 
 .PHONY: all synth floorplan place cts route final gds views signoff pins picture versions FORCE
-.PHONY: ci test model-check function early floorplan-check four-state latency tools-check scan-shift clock-report layout-check slvt-share route-check timing-check
+.PHONY: ci test model-check function early floorplan-check four-state latency tools-check scan-shift clock-report skew-schedule pin-table layout-check slvt-share route-check timing-check view-check
 .DELETE_ON_ERROR:
 
 all: final
@@ -228,6 +228,11 @@ $(FINAL_DIR)/$(DESIGN)_%.sdc: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).
 $(FINAL_DIR)/route.png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(LOG_DIR)/6_picture.log 2>&1 || (tail -5 $(LOG_DIR)/6_picture.log; exit 1)
+
+# floorplan without wires, the cells coloured by unit
+$(FINAL_DIR)/floorplan.png: $(FINAL_DIR)/$(DESIGN).def flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FINAL_DIR)/$(DESIGN).def --output $@ > $(LOG_DIR)/6_floorplan_picture.log 2>&1 \
+	  || (tail -5 $(LOG_DIR)/6_floorplan_picture.log; exit 1)
 
 # checks
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -452,16 +457,43 @@ slvt-share: $(NETLIST)
 # the whole sign-off from a clean build to GDS, with the project's own scripts
 SIGNOFF_JOBS ?= 2
 signoff: final
-	$(MAKE) --no-print-directory four-state scan-shift clock-report equiv equiv-broken floorplan-check slvt-share
+	$(MAKE) --no-print-directory four-state latency scan-shift skew-schedule pin-table view-check equiv equiv-broken floorplan-check slvt-share
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(DESIGN)
 
 # the continuous-integration run, which is also the test command
+# steps beside the flow, on the placed design and on the finished layout
+CI_BESIDE := model-check pin-table function four-state latency
+CI_PLACED := early floorplan-check
+CI_ROUTED := scan-shift skew-schedule slvt-share equiv route-check timing-check layout-check view-check
+CI_THREADS := 4
+CI_LOG_DIR := $(LOG_DIR)/ci
+
+# the checks take the design as the flow left it, with every content stamp held (make -o),
+# because makes that walk the stamps at the same time race on them
+# a step that makes another step of its list takes that step's place, or both would run it at once
 ci test:
-	@mkdir -p $(BUILD)
-	@passed=0; failed=0; \
-	for step in model-check function four-state final early floorplan-check scan-shift clock-report slvt-share equiv route-check timing-check layout-check; do \
-	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+	@rm -rf $(CI_LOG_DIR); mkdir -p $(CI_LOG_DIR); exec 3>&1; \
+	echo "ci: the flow at $(THREADS) threads, each check at $(CI_THREADS), logs in $(CI_LOG_DIR)"; \
+	run() { local step=$$1 start=$$(date +%s) status result=passed; shift; \
+	  "$$@" > $(CI_LOG_DIR)/$$step.log 2>&1; status=$$?; \
+	  echo $$status > $(CI_LOG_DIR)/$$step.status; test $$status -eq 0 || result=failed; \
+	  echo "ci: $$step $$result after $$(($$(date +%s) - start)) s" >&3; }; \
+	check() { run $$1 $(MAKE) --no-print-directory $$1 THREADS=$(CI_THREADS) $$2; }; \
+	held() { for stamp in $(BUILD)/*.sha $(BUILD)/*/*.sha; do test -f $$stamp && echo "-o $$stamp"; done; }; \
+	flow() { $(MAKE) --no-print-directory place THREADS=$(THREADS) || return 1; \
+	  for placed in $(CI_PLACED); do check $$placed "$$(held)" & done; \
+	  $(MAKE) --no-print-directory final THREADS=$(THREADS); }; \
+	for beside in $(CI_BESIDE); do check $$beside & done; \
+	run final flow; \
+	if [ "$$(cat $(CI_LOG_DIR)/final.status)" = 0 ]; then \
+	  for routed in $(CI_ROUTED); do check $$routed "$$(held)" & done; \
+	fi; \
+	wait; \
+	passed=0; failed=0; \
+	for step in $(CI_BESIDE) final $(CI_PLACED) $(CI_ROUTED); do \
+	  if [ "$$(cat $(CI_LOG_DIR)/$$step.status 2> /dev/null)" = 0 ]; then passed=$$((passed + 1)); continue; fi; \
+	  failed=$$((failed + 1)); echo "step failed: $$step"; \
+	  if [ -f $(CI_LOG_DIR)/$$step.log ]; then tail -20 $(CI_LOG_DIR)/$$step.log; else echo "not run, because the flow failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
