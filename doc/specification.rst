@@ -218,7 +218,12 @@ draining when the superblock reaches the pool. The macro's capture is not
 visible at the ports, so the testbench prints only the end-to-end figure
 ``FIGURE sb_port_latency_cycles`` (from the completing slot to the first
 character at the tile output, through the buffer), which is a loose upper bound.
-The figure of 12 cycles rests on the count above and is not measured.
+A simulation of its own (``make latency``, tb/latency/) watches the write ports
+of the 24 egress RAM wrappers and measures the count. Over 2,714 uncontended
+superblocks of every client it gives 12 cycles with 0, 8 or 16 leading pads
+and 13 with 4 or 12, so ``FIGURE sb_latency_cycles`` is 13, and it fails on a
+copy of the RTL with one more register stage in the write path (commit
+3a67503).
 
 Leading pad characters cost nothing in two cases. A drain starts at the first
 block that holds a character other than 65B_PAD, so all-pad blocks are skipped,
@@ -648,7 +653,13 @@ Clocking
 --------
 
 Every domain clock enters through a clock mux at its root, which selects
-``scan_clk`` when ``scan_mode`` is high. ``core_clk`` has one tree from the
+``scan_clk`` when ``scan_mode`` is high. Synthesis maps each mux to OA222 in
+consensus form, which takes each clock on two pins, and the timer then takes
+the early and the late arrival through different pins, 74 and 127 ps at SS for
+the core mux. A port path has no reconvergence credit for that spread. The
+floorplan stage therefore rebuilds each of the five muxes as AO22 with the
+same function, select and clock on one pin each, and the tree builder is not
+allowed to copy them. ``core_clk`` has one tree from the
 north pin, with an insertion delay of at most 380 ps and a skew of at most
 60 ps over the registers. Registers on port paths stay within 30 ps of the mean
 arrival at every corner.
@@ -666,9 +677,15 @@ buffer of that branch is then sized so that the mean offset at SS lies
 nearest to the plan. Where no root buffer reaches the plan, because the branch
 already hangs on the root net and can run no earlier, buffers are put ahead of
 the register tree until the mean offset at SS lies within 3 ps of the plan or
-beyond it. In run route-r6 two buffers took the estimated mean offset from
--54.9 ps to -81.9 ps, and the routed offsets at SS lie between -73.5 and
--84.5 ps. A buffer added on a leaf net after a balanced tree would
+beyond it. Each leaf buffer of the branch is then sized, from BUFx6f to
+BUFx24, to bring its macro clock pins nearest the plan at SS and FF at once,
+and the branch is kept from later repair. In run route-r10 four buffers took
+the estimated mean offset from -18.0 ps to -71.8 ps, the leaves left every
+estimated error within 5.2 ps, and the routed offsets at SS lie between -64.3
+and -77.6 ps, with the worst error 7.7 ps at SS and 7.5 ps at FF. One
+endpoint, the write clock of context macro 2, runs 64.3 ps early at SS, 0.7 ps
+short of the 65 ps aim below, because the routed branch runs about 2 ps later
+than its estimate. A buffer added on a leaf net after a balanced tree would
 add 24 to 45 ps and turn an early offset late, and trims hung on upper nets of
 the register tree did not converge, since those nets lie near the root and
 far from the macro columns (run record "Skew schedule").
@@ -755,16 +772,17 @@ through every chain of the laid-out netlist and compares every bit.
 In the shift mode every domain runs on ``scan_clk``, so the port budgets and
 the functional crossings count from one mean arrival, which the core tree
 sets. The tile and register trees are shorter, so a chain of buffers ahead of
-the scan input of each of their clock muxes holds ``scan_clk`` back. The
-buffers are on the scan side of the mux only, so the functional mode does not
-see them. The count must bring each domain's mean arrival to the mean of all
-registers at SS and FF. In run route-r6 the count is wrong. The shift
-constraints time the functional clock ports as data on ``scan_clk``, and the
-stage read their arrival through the mux together with the tree's, so it
-counted 6.3 ps a buffer where each adds 16 ps. The register domain then
-arrives about 325 ps after the mean at SS. The tile domains were not
-measured alone. A corrected stage (run route-r7) measured the domains alone but
-missed the skew schedule on two macro clock pins, and was not kept.
+the scan input of each of their clock muxes holds ``scan_clk`` back. The buffers are on the scan side of the mux only, so the functional mode does
+not see them. The balance stage holds the functional clock ports constant,
+because the shift constraints time them as data through the mux, and adds
+buffers in measured batches until each domain's mean arrival, averaged over SS
+and FF, lies within half a buffer of the mean of all registers. The stage holds
+every cell placed before it where it is, so that the functional trees do not
+move. A buffer chain scales from FF to SS by about 1.9 and the core tree by
+about 1.5, so the domains end up to 15 ps from the mean at either corner (run
+route-r10). A hold repair in the shift mode follows the balance, and a second
+ECO on the routed design repairs the shift-mode hold of the ends that still
+miss, without resizing any cell (run record "Closure").
 
 The functional crossings between domains end on the D pin of a
 synchronizer's first stage or of a held-data register, and their hold checks

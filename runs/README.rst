@@ -24,6 +24,9 @@ route-r4    detailed route (stopped)    not kept   n/a       n/a          n/a   
 route-r5    ECO on extracted wires      176,375    +3.0 (4)  0.0          +7.7    83        94      25,217 um2
 route-r6    ECO, shift balance          177,446    +3.1 (4)  0.0          +3.2    143       0       25,397 um2
 route-r7    ECO, balance corrected      not kept   -0.3 (4)  -0.6         -5.7    not kept  0       n/a
+route-r8    ECO, leaf trim, shift hold  not kept   -0.2 (4)  -0.2         +7.7    not kept  0       n/a
+route-r9    ECO, AO22 clock muxes       177,423    +0.4 (4)  0.0          +10.4   51        0       n/a
+route-r10   ECO in both modes           177,427    +0.4 (4)  0.0          +10.4   51        0       25,308 um2
 ==========  ==========================  =========  ========  ===========  ======  ========  ======  ==========
 
 Synthesis slack is the synthesis tool's own layout estimate, with ideal clocks.
@@ -32,6 +35,8 @@ clocks propagated. (3) on global-route estimates. (4) worst setup slack on
 extracted wires, read in the flow, not by sign-off. Overflow counts the gcell
 edges over the adjusted capacity, all of which still had free tracks. Cells of
 route-r5 and route-r6 count standard cells without taps and fill, and the 34 macros.
+Cells of route-r9 and route-r10 count standard cells without taps and fill, and
+leave out the 34 macros.
 (1) against the 640 ps that synthesis is given for core_clk. Placement slack
 is read after detailed placement with ideal clocks and no repair. Hold is not
 read before the clock tree. Placed cell area counts the scan flops, so it
@@ -51,3 +56,6 @@ The records:
 - ``route_r6_r7.rst``: port buffers, the scan clock held back at the shorter
   trees, the register tree delayed for the schedule, macro-pin nets kept
   below M5 in the ECO, and the corrected shift balance that was not kept.
+- ``closure.rst``: the misses of route-r6 to route-r10 by class (shift-mode
+  hold, skew schedule margin, the slot-input window and the clock muxes), and
+  the ECO in both modes.
