@@ -204,9 +204,9 @@ Integrated design
        block whose first four characters are 65B_PAD reaches the macro at E14
      - serious
      - the register stage on the channel buses was removed, so the count is
-       12 cycles and such a block reaches the macro at E13. Counted from the
-       RTL; no run measures the macro's capture
-     - count in the specification; test=workload prints only the port figure
+       12 cycles and such a block reaches the macro at E13. The latency run
+       measures 13 cycles for a first group of pads and 12 otherwise
+     - make latency (commit 3a67503)
    * - Frames of one or two superblocks from all 24 clients at full rate need
        106% and 100.3% of the one lane
      - serious
@@ -223,3 +223,10 @@ Integrated design
      - minor
      - accepted, a reset of the tile restarts its lines
      - test=resets
+   * - Synthesis maps each clock mux to OA222 in consensus form, with each
+       clock on two pins, so the early and late arrivals through the mux lie
+       53 ps apart at SS and every port path carries that spread
+     - serious
+     - the floorplan stage rebuilds the five muxes as AO22, one pin per
+       clock, and the tree builder may not copy them
+     - runs/closure.rst, route-r8 against route-r9
