@@ -229,4 +229,4 @@ Integrated design
      - serious
      - the floorplan stage rebuilds the five muxes as AO22, one pin per
        clock, and the tree builder may not copy them
-     - runs/closure.rst, route-r8 against route-r9
+     - run record "Closure", route-r8 against route-r9
