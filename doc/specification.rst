@@ -21,6 +21,22 @@ estimate of 85,000 instances. The run record "First synthesis and the lane
 count" gives the reasons for the size. The ports, registers and the
 management handshake are given in the interface description.
 
+Release 1.0
+-----------
+
+Release 1.0 is the routed layout of run route-r10, built by the flow of
+commit 91a8a24 from the frozen RTL, with the hand-off views that ``make
+views`` writes from it. It rests on the whole sign-off run of route-r10,
+which was stopped before it printed a verdict line. Its status reads:
+
+::
+
+    signoff run -j 4 --record of route-r10, stopped after 3 h 5 min: 20 passed; failed: slack, electrical;
+    not reported: routing, clocks, sdc, constrained, exceptions, levels, goals, faults, record
+
+The block is not signed off. Its misses and their figures are listed in
+signoff/pending and in the README.
+
 RTL freeze
 ----------
 

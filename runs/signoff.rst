@@ -1,6 +1,50 @@
 Whole sign-off run
 ==================
 
+Route-r10
+---------
+
+The whole sign-off run (``signoff run signoff/gfpt_demap.toml -j 4 --record``)
+judged the routed layout of run route-r10, built by the flow of commit 91a8a24,
+in both modes at SS, TT and FF. It started with an empty pending list and took
+3 h 5 min before it was stopped, with its routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record items still to report, so it printed no verdict line, with a CI run beside it for its first 50 minutes.
+
+::
+
+    signoff run -j 4 --record of route-r10, stopped after 3 h 5 min: 20 passed; failed: slack, electrical;
+    not reported: routing, clocks, sdc, constrained, exceptions, levels, goals, faults, record
+    fail setup/func/SS: -0.005314 ns (at least 0), slot_data[115] to g_lane[0].u_lane.in_data[115]$_DFF_P_/D; 8 of 58776 endpoints miss, by 0.01038 ns in all
+    fail hold/shift/SS: -0.001796 ns (at least 0), scan_in[23] to u_reg_reset.u_sync.stage[0]$_DFF_P_/SI; 1 of 58340 endpoints miss, by 0.001796 ns in all
+    fail slew/func/SS: 6 pins over; worst _159970_/B1 0.3846 ns (at most 0.32), _159997_/B1 0.3812 ns (at most 0.32)
+    fail slew/shift/SS: 6 pins over; worst _159970_/B1 0.3846 ns (at most 0.32), _159997_/B1 0.3812 ns (at most 0.32)
+
+=====================  ==================================  ==================================
+Figure                 flow, extracted                     sign-off
+=====================  ==================================  ==================================
+setup slack, func      +0.4 ps at SS                       -5.3 ps at SS (8 slot inputs)
+hold slack, func       +10.4 ps                            met
+hold slack, shift      +1.5 ps                             -1.8 ps at SS (scan_in[23])
+slew at mux selects    no violator                         0.385 ns against 0.32 ns
+IR drop                not run                             2.54% VDD, 2.35% VSS (limit 3%)
+=====================  ==================================  ==================================
+
+The six slew misses are the net of the ``scan_mode`` inverter ``_159670_``
+(INVx2) and the select pins ``B1`` of the five AO22 clock muxes, which it
+reaches over about 100 um. The net is constant in both modes. The flow's
+extraction read every one of these nets faster than sign-off's, by 5 to 6 ps
+on the slot inputs. The misses were recorded in signoff/pending after the
+run, for the next layout.
+
+Checks that passed: lock, design, size, structure, placement, bench,
+crossings, equiv, coverage, grid, lvs, rtl, power, parasitics, corners,
+gatesim, ir, macros, drc and mutants. Not applicable: rebuilt, frozen and
+antenna. Not reported when the run was stopped: routing, clocks, sdc,
+constrained, exceptions, levels, goals, faults and record. The routing and
+LVS checks passed whole on route-r6 before, and LVS passed here again.
+
+Route-r5
+--------
+
 The whole sign-off run (``signoff run signoff/gfpt_demap.toml -j 4 --record``)
 judged the routed layout of run route-r5 in both modes. It took about three
 hours with CI running beside it. Its verdict was FAIL, and every failed item

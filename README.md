@@ -9,94 +9,168 @@ clock through a two-clock egress buffer. The design is written in
 SystemVerilog, implemented by Tcl stages under make, and judged by the
 installed `signoff` command.
 
-![routed layout](doc/layout_route.png)
+![floorplan of run route-r10](doc/layout_floorplan.png)
 
-The picture shows the routed layout of run route-r6 (power grid wires left
-out): the ten context macros west of the lane logic, the 24 egress macros in
-the eastern third, slot pins on the west edge and tile outputs on the east
-edge.
+The picture shows the floorplan of run route-r10, drawn from its routed DEF by
+flow/floorplan_picture.py (`make build/final/floorplan.png`) without wires or
+power grid. Each standard cell is coloured by its unit: lane logic blue, pool
+orange, egress green, register engine purple, management port yellow, clock
+tree and reset cells black, and repair, hold and port buffers grey. The
+synthesized gates have no hierarchy in their names and take the unit that most
+of their neighbours on the same nets have, so the borders between units are
+approximate. The ten context macros, numbered by slice, sit in the lane logic
+in the west, and the 24 egress macros, numbered by client, fill the eastern
+third. The slot inputs are on the west edge, the tile outputs with their clocks
+and resets on the east edge, the management, status and scan ports on the south
+edge, and the core clock and reset on the north edge. The routed layout with
+its wires is shown in doc/layout_route.png for reference.
 
-**The design is not signed off.** It is routed at full size, and one whole
-sign-off run of a routed layout (route-r5) has been made (see below). The RTL
-is frozen. The layout figures come from run route-r6, built by the flow of
-commit fc692ac (the flow of the current commit is the same) from the RTL of
-commit d850f3f; a CI run on a clean clone of fc692ac reproduced them exactly. The bench figures come from
-commit 32bd81a.
+**Release 1.0. The design is not signed off.** The release rests on the whole
+sign-off run of route-r10, which failed. It is routed at full
+size with no router violation. Of the checks that reported, every one passed
+but two:
+functional setup misses by 5.3 ps at SS on 8 slot inputs, shift-mode hold by
+1.8 ps at SS on one scan input, and the slew at the select pins of the five
+clock muxes is 0.385 ns against 0.32 ns (see "Sign-off"). The run was stopped after 3 h 5 min, before its routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record items had reported, so it gave no verdict line. Its two failed checks already make it a failing run.
+
+The layout figures come from run route-r10, built by the flow of commit
+91a8a24 from the RTL of commit d850f3f (the RTL is frozen). The bench figures
+come from commit 63e4c77 and the latency figure from commit 3a67503.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 709 ps at SS with OCV, hold at SS and FF | setup +3.1 ps, hold +3.2 ps on extracted wires in the flow; sign-off's figures are under "Sign-off" | route-r6 |
-| size | about 85,000 placed instances | 157,404 synthesized cells; 177,412 standard cells and 34 macros routed | synth-l1r, route-r6 |
+| core clock | 709 ps at SS with OCV, hold at SS and FF, in func and shift | flow, extracted: func setup +0.4 ps at SS, hold +10.4 ps; shift hold +1.5 ps. Sign-off: func setup -5.3 ps at SS (8 slot inputs), shift hold -1.8 ps at SS (scan_in[23]), every other mode and corner met | route-r10 |
+| size | about 85,000 placed instances | 157,404 synthesized cells; 177,427 standard cells and 34 macros routed | synth-l1r, route-r10 |
 | lane count | 1 to 2, planned 2 | 1, set from the first synthesis | synth-l1 |
 | throughput | 128 payload bits per lane cycle | 128.00 | bench test=workload |
-| superblock latency | at most 13 core cycles | 12 (13 with a first group of pads), counted from the RTL and not measured; the bench's port figure is a loose upper bound | specification, Latency |
-| macros | 44 at LANES = 2, 34 at LANES = 1 | 34 placed, 44 clock pins on core_clk | route-r6 |
-| outline | about 1.3 to 1 at 62% | core 261.738 x 201.420 um, die 266.058 x 205.740 um, 62.0% of the synthesized area; 66% after repair | synth-l1r, route-r6 |
-| insertion delay | at most 380 ps | 348.2 ps at SS, 232.3 ps at FF | route-r6, clock report |
-| core_clk skew | at most 60 ps | 15.5 ps at SS, 14.2 ps at FF | route-r6, clock report |
-| skew schedule | at least 65 ps early at SS, planned offsets within 100 ps, met within 15 ps | plan -72 ps at SS and -47 ps at FF; realized -73.5 to -84.5 ps at SS; 44 of 44 met, worst error 12.5 ps at SS | route-r6, clock report |
-| hold buffers | under 7% of cell area | 2.24% (7,125 cells, 569 um2) | route-r6, clock report |
-| SLVT share | at most 32% of cells | 18.7% | route-r6 |
-| routing | M1 to M7 for signals, no router violation | 0 router violations | route-r6 |
-| scan | every flop on a chain, 24 chains | 28,499 flops, 24 chains, every chain shifts a pattern without a lost bit | route-r6, scan shift |
-| coverage | 90% of lines and branches | 99.2% of lines, 97.9% of branches | commit 32bd81a |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | commit 32bd81a |
-| IR drop | 3% per rail | 2.53% | route-r5, sign-off |
+| superblock latency | at most 13 core cycles | 13 (12 when the first group holds a character), measured at the egress macros' write ports over 2,714 superblocks | latency run, commit 3a67503 |
+| macros | 44 at LANES = 2, 34 at LANES = 1 | 34 placed, 44 clock pins on core_clk | route-r10 |
+| outline | at most 54,740 um2, about 1.3 to 1 at 62% | die 266.058 x 205.740 um (54,738.8 um2), core 261.738 x 201.420 um, 62.0% of the synthesized area; 66% after repair | synth-l1r, route-r10 |
+| insertion delay | at most 380 ps | 298.0 ps at SS, 196.9 ps at FF | route-r10, clock report |
+| core_clk skew | at most 60 ps | 14.4 ps at SS, 14.8 ps at FF | route-r10, clock report |
+| skew schedule | plan at least 65 ps early at SS and within 100 ps, met within 15 ps | plan -72 ps at SS and -47 ps at FF; realized -64.3 to -77.6 ps at SS; 44 of 44 met, worst error 7.7 ps at SS and 7.5 ps at FF (doc/skew_schedule.rst) | route-r10, clock report |
+| hold buffers | under 7% of cell area | 2.39% (7,362 cells, 605.1 um2) | route-r10, clock report |
+| SLVT share | at most 32% of cells | 14.1% | route-r10 |
+| routing | M1 to M7 for signals, no router violation | 0 router violations, overflow 51 at global route | route-r10 |
+| scan | every flop on a chain, 24 chains | 28,499 flops, 24 chains, every chain shifts a pattern without a lost bit | route-r10, scan shift |
+| coverage | 90% of lines and branches | 99.2% of lines, 97.9% of branches | commit 63e4c77 |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | commit 63e4c77 |
+| IR drop | 3% per rail | 2.54% on VDD, 2.35% on VSS (static, macro power estimated) | route-r10, sign-off |
+| views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS | all built by `make views`; the view check passes at SS, TT and FF | route-r10 |
+
+The flow's slack figures come from `build/final/timing.rpt` and
+`build/final/timing_shift.rpt`. Flat timing across a hierarchy does not apply,
+because the partition is one flat level.
 
 ## Sign-off
 
-The whole sign-off run of route-r5 finished in both modes (runs/signoff.rst).
-The functional mode met setup (+4.5 ps at SS) and hold (+9.5 ps at FF), IR
-drop was 2.53% and power 305.8 mW. Its misses were hold in the shift mode,
-81 routing violations and 3 LVS shorts at the egress macro pins, 26 input
-ports without a buffer, and the latency goal that the bench cannot see.
+The whole sign-off run of route-r10 (`signoff run signoff/gfpt_demap.toml -j 4
+--record`, with a CI run beside it for its first 50 minutes) judged the layout
+in both modes at SS, TT and FF (runs/signoff.rst). It was stopped after 3 h 5
+min, before nine checks had reported, so it printed no verdict line.
 
-Run route-r6 (runs/route_r6_r7.rst) answers the routing, LVS and port
-buffer misses. On route-r6, sign-off's routing and LVS checks pass (`--only
-routing,lvs`), so their pending rows were taken out. Sign-off's slack and
-electrical checks have not judged route-r6, and no whole run of it was made,
-so those rows stay pending. A timing session of the flow's extracted wires in
-the shift mode shows that the shift-mode clock balance of route-r6 is wrong:
-the register domain arrives about 325 ps late, and the management inputs and
-the register reset miss hold by up to 309 ps at SS. A corrected balance (run
-route-r7) was tried and not kept, because it missed the skew schedule on two
-macro clock pins.
+```
+signoff run -j 4 --record of route-r10, stopped after 3 h 5 min: 20 passed; failed: slack, electrical;
+not reported: routing, clocks, sdc, constrained, exceptions, levels, goals, faults, record
+FAIL  slack        34 of 36 items passed
+        fail setup/func/SS: -0.005314 ns (at least 0), slot_data[115] to g_lane[0].u_lane.in_data[115]$_DFF_P_/D; 8 of 58776 endpoints miss, by 0.01038 ns in all
+        fail hold/shift/SS: -0.001796 ns (at least 0), scan_in[23] to u_reg_reset.u_sync.stage[0]$_DFF_P_/SI; 1 of 58340 endpoints miss, by 0.001796 ns in all
+FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 6 pins over; worst _159970_/B1 0.3846 ns (at most 0.32), _159997_/B1 0.3812 ns (at most 0.32)
+```
+
+Each miss lies a few picoseconds beyond the flow's own figures, which gave
++0.4 ps for the slot inputs, +1.5 ps for the scan input and no slew violator,
+so sign-off's extraction reads these nets slower than the flow's. The slew
+miss is the net of the inverter of ``scan_mode`` (INVx2), which runs about
+100 um to the five clock muxes' select pins. The shift mode holds that net
+constant and the functional mode too, so its slew changes no timing, but the
+limit is the library's. The fix, left open, is a scripted ECO on the routed
+database with a margin of about 6 ps for functional setup and 2 ps for
+shift-mode hold against sign-off's reading, and a larger inverter or a buffer
+beside the far muxes; the slack and electrical rows in signoff/pending carry
+these figures. The run record "Closure" (runs/closure.rst) gives the causes
+and fixes of every class of miss from route-r6 to route-r10.
+
+A CI run of commit 91a8a24 on a clean clone with an empty HOME passed, "16
+passed, 0 failed", in 50 minutes with the whole sign-off run beside it, and
+rebuilt the DEF of route-r10 bit for bit.
+
+## Hand-off views
+
+`make views` writes every view into `build/final/` from the final routed
+database, and `make view-check` holds the LEF to the DEF and each Liberty arc
+to the block's own timing at its corner.
+
+| View | File | Corners and modes |
+|---|---|---|
+| routed database and DEF | `gfpt_demap.odb`, `gfpt_demap.def` | one |
+| GDS with the macros merged | `gfpt_demap.gds` | one |
+| netlist | `gfpt_demap.v`, `gfpt_demap_power.v` | one |
+| LEF abstract | `gfpt_demap.lef` | one |
+| Liberty port model | `gfpt_demap_slow.lib`, `_typical.lib`, `_fast.lib` | SS, TT, FF, functional mode |
+| SPEF | `gfpt_demap_slow.spef`, `_typical.spef`, `_fast.spef` | one extraction (the kit has one rule set) |
+| SDC | `gfpt_demap_func.sdc`, `gfpt_demap_shift.sdc` | func, shift |
+| skew schedule table | doc/skew_schedule.rst | SS, FF |
+
+The integration notes (doc/integration.rst) give the pin map, clocks,
+budgets, resets, power, scan and the known limits for the chip team.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review table (doc/), the
-reference model and its table checks (model/), the full RTL at LANES = 1, now
-frozen, the self-checking testbench (all ten runs pass in sign-off's bench
-check, coverage and mutants meet their bars, and the resets run passes in four
-states with no unknown control output), the constraints for the functional and
-scan shift modes, and the flow through synthesis, floorplan, scan, placement,
-clock tree with the skew schedule, repair at both corners, routing, an ECO on extracted wires, fill, GDS, LEF and Liberty views.
-The project's own checks pass on the routed layout: scan shift, clock report
-(schedule, insertion, skew, hold share), SLVT share, floorplan check and
-equivalence of the final netlist with the RTL. Each is shown failing on a bad
-input. The router leaves no violation.
+Closed: the specification, interface, design review table, integration notes
+and the skew schedule table of route-r10 (doc/), the reference model and its
+table checks (model/), the full RTL at LANES = 1, frozen, the self-checking
+testbench (all ten runs pass in sign-off's bench check, coverage and mutants
+meet their bars, and the resets run passes in four states with no unknown
+control output), the latency simulation, the constraints for the functional
+and scan shift modes, and the flow through synthesis, floorplan, scan,
+placement, clock tree with the skew schedule, the shift-mode balance, repair
+at both corners, routing, an ECO in each mode on extracted wires, fill, GDS
+and the hand-off views. The project's own checks pass on route-r10: scan
+shift, clock report (schedule, insertion, skew, hold share), the committed
+skew schedule table against the layout, the view check, SLVT share, floorplan
+check, equivalence of the final netlist with the RTL, the pin table and the
+latency run. Each is shown failing on a bad input. The router leaves no
+violation. The run record runs/closure.rst gives each class of miss from
+route-r6 to route-r10 with its cause and fix.
 
-Open, each with its reason in signoff/pending: sign-off's slack and electrical
-checks on the current layout, the shift-mode clock balance above, and the
-latency figure that the bench cannot see. The skew schedule is met, but the routed offsets sit about 6 ps beyond
-the plan of -72 ps at SS, so the worst error is 12.5 ps of the 15 ps allowed.
-The cell count is about twice
-the planned size (runs/first_synthesis.rst).
+Open:
+
+- Sign-off's slack and electrical checks fail on route-r10 by the small
+  margins above, each listed in signoff/pending with its figure and fix. No
+  layout after route-r10 was judged.
+- One skew-schedule endpoint, the write clock of context macro 2, runs 64.3 ps
+  early at SS, 0.7 ps short of the architecture's 65 ps aim, while it meets
+  its plan of -72 ps within 7.7 ps.
+- The functional setup margin is +0.4 ps in the flow, on the slot inputs,
+  whose window between setup at SS and hold at FF is a few picoseconds wide
+  under the port budgets and the 5% derate.
+- The capture cycle of scan is neither constrained nor simulated.
+- The simulator's own Verilator front end fails the pool and pooldrop runs of
+  the testbench, which pass under Verilator as sign-off runs it; the cause was
+  not found. Eight mutants survive, each with its reason in tb/README.rst.
+- The cell count is about twice the planned size (runs/first_synthesis.rst).
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration run: model checks, sign-off's lock, design, bench, coverage and mutant checks, the four-state resets run, the flow through routing to GDS, the early sign-off, the floorplan check, scan shift, clock report, SLVT share, equivalence and sign-off's layout and timing checks on the routed layout |
+| `make test` | the continuous-integration run: model checks, the pin table check, sign-off's lock, design, bench, coverage and mutant checks, the four-state resets run, the latency run, the flow through routing to GDS and the views, the early sign-off, the floorplan check, scan shift, the skew schedule table, the view check, SLVT share, equivalence and the flow's layout, routing and timing checks on the routed layout. The checks run side by side, beside the flow or after it, and each writes its log to `build/logs/ci/` |
 | `make final` | the whole flow to the routed database, DEF, netlist, SPEF, SDC, GDS, LEF and Liberty views in `build/final/` |
+| `make views` | the hand-off views alone: database, DEF, netlist, GDS, LEF abstract, Liberty and SPEF at SS, TT and FF, and the SDC of each mode |
+| `make view-check` | the LEF against the DEF and each Liberty arc against the block's own timing at its corner, and the check's failure on a moved pin and on a changed arc |
 | `make signoff` | the flow, the project's own checks and the whole `signoff` run, outside CI |
 | `make place`, `make cts`, `make route` | the flow up to that stage |
 | `make function` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make four-state` | the resets run in the four-state simulator |
+| `make latency` | the superblock latency at the egress macros' write ports, and its failure on a copy of the RTL with one more write stage |
 | `make scan-shift` | the scan shift simulation of the routed netlist (`NETLIST=FILE` for another), and its failure on a copy with broken chains |
-| `make clock-report` | skew schedule, hold share, insertion delay, skew and clock slew of a layout (`DATABASE=FILE`) |
+| `make clock-report` | skew schedule, hold share, insertion delay, skew and clock slew of a layout (`DATABASE=FILE`), and the skew schedule table (`SKEW_SCHEDULE=FILE`) |
+| `make skew-schedule` | the clock report, then a comparison of doc/skew_schedule.rst with the table that it wrote, which fails on a difference |
+| `make pin-table` | a comparison of the pin table in doc/integration.rst with flow/pin_order.txt, which fails on a difference |
 | `make equiv`, `make equiv-broken` | equivalence of the last netlist with the RTL, and of a broken copy, which must fail |
 | `make versions` | the versions of the implementation tools |
 
@@ -123,5 +197,5 @@ tools/README.rst.
 | flow/ | layout stages, floorplan and pin scripts, settings, clock report |
 | tools/ | everything that names the implementation tools |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| doc/ | specification, interface and design review |
+| doc/ | specification, interface, design review, integration notes and the generated skew schedule table |
 | runs/ | the run table and run records |
