@@ -18,6 +18,8 @@ ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 LOG_DIR := $(BUILD)/logs
 PYTHON_EXE ?= python3
+TIMING_CORNERS := slow typical fast
+CORNER_TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,$(TIMING_CORNERS),$(FINAL_DIR)/timing_$(mode)_$(corner).rpt))
 
 .PHONY: all synth floorplan place cts route final gds views signoff pins picture versions FORCE
 .PHONY: ci test model-check function early floorplan-check four-state latency tools-check scan-shift clock-report skew-schedule pin-table layout-check slvt-share route-check timing-check view-check
@@ -30,8 +32,8 @@ floorplan: $(FLOORPLAN_DIR)/2_3_scan_swap.odb
 place: $(PLACE_DIR)/3_3_detail_place.odb $(PLACE_DIR)/place.png
 
 cts: $(CTS_DIR)/4_2_shift_balance.odb
-route: $(ROUTE_DIR)/5_4_eco_shift.odb
-final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/timing_shift.rpt $(FINAL_DIR)/route.png $(FINAL_DIR)/floorplan.png views
+route: $(ROUTE_DIR)/5_8_eco_shift_fast.odb
+final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(CORNER_TIMING_REPORTS) $(FINAL_DIR)/route.png $(FINAL_DIR)/floorplan.png views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 views: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN).v \
@@ -182,18 +184,39 @@ $(ROUTE_DIR)/5_4_eco_shift.odb: $(ROUTE_DIR)/5_4.sha
 	ECO_MODE=shift $(call layout_run,flow/eco.tcl) > $(LOG_DIR)/5_4_eco_shift.log 2>&1 || (tail -20 $(LOG_DIR)/5_4_eco_shift.log; exit 1)
 	@grep "^eco:" $(LOG_DIR)/5_4_eco_shift.log
 
+# ECO of one mode at one corner in each session, as a one-corner timing run reads the port budgets:
+# the functional mode's setup and the clock mux selects' slew at SS, then hold in each mode and corner
+# stage, source, mode, corner
+define eco_corner_stage
+$$(ROUTE_DIR)/$(1).sha: $$(ROUTE_DIR)/$(2).odb FORCE
+	$$(call stamp,$$(ROUTE_DIR)/$(2).odb flow/eco_corner.tcl flow/corner_libs.tcl constraints/$(3).sdc $$(FLOW_COMMON))
+
+$$(ROUTE_DIR)/$(1).odb: $$(ROUTE_DIR)/$(1).sha
+	ECO_MODE=$(3) ECO_CORNER=$(4) ECO_SOURCE=$(2) ECO_TARGET=$(1) $$(call layout_run,flow/eco_corner.tcl) > $$(LOG_DIR)/$(1).log 2>&1 || (tail -20 $$(LOG_DIR)/$(1).log; exit 1)
+	@grep "^eco:" $$(LOG_DIR)/$(1).log
+endef
+$(eval $(call eco_corner_stage,5_5_eco_func_slow,5_4_eco_shift,func,slow))
+$(eval $(call eco_corner_stage,5_6_eco_func_fast,5_5_eco_func_slow,func,fast))
+$(eval $(call eco_corner_stage,5_7_eco_shift_slow,5_6_eco_func_fast,shift,slow))
+$(eval $(call eco_corner_stage,5_8_eco_shift_fast,5_7_eco_shift_slow,shift,fast))
+ROUTED := $(ROUTE_DIR)/5_8_eco_shift_fast
+
 # extracted timing and the hand-off views
-$(FINAL_DIR)/6.sha: $(ROUTE_DIR)/5_4_eco_shift.odb FORCE
-	$(call stamp,$(ROUTE_DIR)/5_4_eco_shift.odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON))
+$(FINAL_DIR)/6.sha: $(ROUTED).odb FORCE
+	$(call stamp,$(ROUTED).odb flow/final.tcl constraints/func.sdc $(FLOW_COMMON))
 
 $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef &: $(FINAL_DIR)/6.sha
 	$(call layout_run,flow/final.tcl) > $(LOG_DIR)/6_final.log 2>&1 || (tail -20 $(LOG_DIR)/6_final.log; exit 1)
 	@grep -A1 "^== report_wns\|^== report_tns\|^== report_worst_slack" $(FINAL_DIR)/timing.rpt | grep -v "^==\|^--"
 
-# extracted timing of the shift mode
-$(FINAL_DIR)/timing_shift.rpt: $(FINAL_DIR)/$(DESIGN).def flow/shift_timing.tcl flow/libs_corners.tcl constraints/shift.sdc
-	$(call layout_run,flow/shift_timing.tcl) > $(LOG_DIR)/6_shift_timing.log 2>&1 || (tail -20 $(LOG_DIR)/6_shift_timing.log; exit 1)
-	@grep -A1 "^== report_worst_slack" $@ | grep -v "^==\|^--" | sed 's/^/shift mode: /'
+# extracted timing of each mode at each corner, one session each
+$(FINAL_DIR)/timing_func_%.rpt $(FINAL_DIR)/timing_shift_%.rpt: TIMING_RUN = $(patsubst timing_%.rpt,%,$(@F))
+$(FINAL_DIR)/timing_func_%.rpt: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN)_%.spef flow/corner_timing.tcl flow/corner_libs.tcl constraints/func.sdc
+	TIMING_RUN=$(TIMING_RUN) $(call layout_run,flow/corner_timing.tcl) > $(LOG_DIR)/6_timing_$(TIMING_RUN).log 2>&1 || (tail -20 $(LOG_DIR)/6_timing_$(TIMING_RUN).log; exit 1)
+	@grep -A1 "^== report_worst_slack" $@ | grep -v "^==\|^--" | sed 's/^/$(TIMING_RUN): /'
+$(FINAL_DIR)/timing_shift_%.rpt: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN)_%.spef flow/corner_timing.tcl flow/corner_libs.tcl constraints/shift.sdc
+	TIMING_RUN=$(TIMING_RUN) $(call layout_run,flow/corner_timing.tcl) > $(LOG_DIR)/6_timing_$(TIMING_RUN).log 2>&1 || (tail -20 $(LOG_DIR)/6_timing_$(TIMING_RUN).log; exit 1)
+	@grep -A1 "^== report_worst_slack" $@ | grep -v "^==\|^--" | sed 's/^/$(TIMING_RUN): /'
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/gds.py
 	klayout -zz -rd design=$(DESIGN) -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd gds_file=$@ -r flow/gds.py > $(LOG_DIR)/6_gds.log 2>&1 || (tail -20 $(LOG_DIR)/6_gds.log; exit 1)
@@ -288,26 +311,24 @@ early: place
 layout-check: final
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid -j $(THREADS) --out $(BUILD)/signoff/layout
 
-# the flow's extracted slack of both modes at both corners, held to signoff/pending;
+# the flow's extracted slack of both modes at each corner, one session each, held to signoff/pending;
 # sign-off's own slack check takes about 45 minutes here and runs with make signoff
-TIMING_REPORT := $(FINAL_DIR)/timing.rpt
-SHIFT_TIMING_REPORT := $(FINAL_DIR)/timing_shift.rpt
 timing_gate = awk '/^worst slack (max|min)/ { print FILENAME ": " $$0; if ($$4 < 0) bad = 1 } END { exit bad }' $(2) \
   || grep -q "^$(DESIGN):slack " $(1) || (echo "negative slack that $(1) does not list" >&2; exit 1)
 
 timing-check: final
-	@for report in $(TIMING_REPORT) $(SHIFT_TIMING_REPORT); do \
+	@for report in $(CORNER_TIMING_REPORTS); do \
 	  test $$(grep -c "^worst slack" $$report) -eq 2 || { echo "no slack figures in $$report" >&2; exit 1; }; done
-	@$(call timing_gate,signoff/pending,$(TIMING_REPORT) $(SHIFT_TIMING_REPORT))
+	@$(call timing_gate,signoff/pending,$(CORNER_TIMING_REPORTS))
 	@# the gate must fail on a report with a negative slack and an empty pending list
-	@sed 's/^worst slack min .*/worst slack min -1.0/' $(TIMING_REPORT) > $(BUILD)/timing_bad.rpt
+	@sed 's/^worst slack min .*/worst slack min -1.0/' $(firstword $(CORNER_TIMING_REPORTS)) > $(BUILD)/timing_bad.rpt
 	@if awk '/^worst slack (max|min)/ { if ($$4 < 0) bad = 1 } END { exit bad }' $(BUILD)/timing_bad.rpt; then \
 	  echo "timing check passed a negative slack" >&2; exit 1; fi
 	@echo "timing check fails on a negative slack, as it must"
 
 # the router's own violation report of the last routing pass, held to signoff/pending; sign-off's
 # routing check takes too long for CI at this size and runs with make signoff
-ROUTER_REPORT := $(ROUTE_DIR)/5_4_eco_shift_drc.rpt
+ROUTER_REPORT := $(ROUTED)_drc.rpt
 route_gate = count=$$(grep -c "^violation type" $(1)); echo "router violations: $$count"; \
   test $$count -eq 0 || grep -q "^$(DESIGN):routing " $(2) || (echo "router violations that $(2) does not list" >&2; exit 1)
 

@@ -4,7 +4,7 @@ set build $::env(BUILD)
 set stage_dir $build/final
 file mkdir $stage_dir
 set_thread_count $threads
-read_db $build/route/5_4_eco_shift.odb
+read_db $build/route/5_8_eco_shift_fast.odb
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 
@@ -23,9 +23,11 @@ write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
 # extracted timing at both corners
 # the constraints are read on the extracted wires, because the port budgets take their reference
 # pin from the clock arrivals at that moment
+# the wires are extracted, written to SPEF and read back, the same way for every timing run of the block
 define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/$design.spef
+read_spef $stage_dir/$design.spef
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 write_sdc $stage_dir/$design.sdc
