@@ -27,6 +27,7 @@ route-r7    ECO, balance corrected      not kept   -0.3 (4)  -0.6         -5.7  
 route-r8    ECO, leaf trim, shift hold  not kept   -0.2 (4)  -0.2         +7.7    not kept  0       n/a
 route-r9    ECO, AO22 clock muxes       177,423    +0.4 (4)  0.0          +10.4   51        0       n/a
 route-r10   ECO in both modes           177,427    +0.4 (4)  0.0          +10.4   51        0       25,308 um2
+route-r11   ECO, one corner a session   177,428    +7.8 (5)  0.0          +7.5    51        0       25,307 um2
 ==========  ==========================  =========  ========  ===========  ======  ========  ======  ==========
 
 Synthesis slack is the synthesis tool's own layout estimate, with ideal clocks.
@@ -35,8 +36,10 @@ clocks propagated. (3) on global-route estimates. (4) worst setup slack on
 extracted wires, read in the flow, not by sign-off. Overflow counts the gcell
 edges over the adjusted capacity, all of which still had free tracks. Cells of
 route-r5 and route-r6 count standard cells without taps and fill, and the 34 macros.
-Cells of route-r9 and route-r10 count standard cells without taps and fill, and
-leave out the 34 macros.
+Cells of route-r9 to route-r11 count standard cells without taps and fill, and
+leave out the 34 macros. (5) worst setup slack on extracted wires, read in the
+flow with one corner loaded; hold of route-r11 is the worst of both modes at
+SS, TT and FF, read the same way.
 (1) against the 640 ps that synthesis is given for core_clk. Placement slack
 is read after detailed placement with ideal clocks and no repair. Hold is not
 read before the clock tree. Placed cell area counts the scan flops, so it
@@ -56,6 +59,7 @@ The records:
 - ``route_r6_r7.rst``: port buffers, the scan clock held back at the shorter
   trees, the register tree delayed for the schedule, macro-pin nets kept
   below M5 in the ECO, and the corrected shift balance that was not kept.
-- ``closure.rst``: the misses of route-r6 to route-r10 by class (shift-mode
-  hold, skew schedule margin, the slot-input window and the clock muxes), and
-  the ECO in both modes.
+- ``closure.rst``: the misses of route-r6 to route-r11 by class (shift-mode
+  hold, skew schedule margin, the slot-input window and the clock muxes, and
+  the gap between the flow's timing and sign-off's), the ECO in both modes
+  and the ECO of one corner a session.

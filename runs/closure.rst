@@ -2,10 +2,12 @@ Closure
 =======
 
 This record follows the misses of the routed layout from route-r6 to the
-layout that sign-off judged whole. Each class below names its cause, the fix
-that went into the next layout, and the figures before and after. The slack
-figures are the flow's own, on extracted wires (``build/final/timing.rpt`` and
-``build/final/timing_shift.rpt``), unless a line names sign-off.
+layouts that sign-off judged whole (route-r10 and route-r11). Each class below
+names its cause, the fix that went into the next layout, and the figures before
+and after. The slack figures are the flow's own, on extracted wires, unless a
+line names sign-off: up to route-r10 from the two-corner final report and the
+shift report of that flow, from route-r11 on from the six one-corner reports
+``build/final/timing_MODE_CORNER.rpt``.
 
 Misses by class
 ---------------
@@ -21,11 +23,18 @@ shift-mode hold, scan hops  route-r8: 1,202 endpoints    chain hops have no data
                             below 10 ps before repair    the functional mode never times them  buffers in route-r9)                   
 skew schedule margin        route-r6: worst 12.5 ps SS,  branch balanced to its own mean, the  leaf buffers sized to the plan at      7.7 ps SS, 7.5 ps FF         route-r10
                             6.9 ps FF                    routed register tree moves 2 to 4 ps  both corners, branch kept from repair  
-slot-input window           route-r8: setup -22.9 ps at  OA222 clock mux: early and late      clock muxes rebuilt as AO22 at the     setup 0.0 ps at global       route-r10
+slot-input window           route-r8: setup -22.9 ps at  OA222 clock mux: early and late       clock muxes rebuilt as AO22 at the     setup 0.0 ps at global       route-r10
                             global route, -0.2 ps final  arrivals from different pins, 53 ps   floorplan                              route, +0.4 ps final
                                                          apart at SS, on every port path                                              
 clock gating checks at the  route-r8: -4,924 ps (flow    OA222 mux takes each clock on two     AO22 mux                               none inferred                route-r10
 muxes, shift mode           report only)                 pins                                                                         
+slot-input setup, read by   route-r10: -5.3 ps at SS     sign-off's extraction reads the slot  ECO of one corner a session, setup at  flow +7.8, sign-off +4.3 ps   route-r11
+sign-off                    (8 endpoints); flow +0.4 ps  nets about 3.8 ps slower; 1.6 ps not  SS with 8 ps in hand                   at SS
+                                                         traced                                                                       
+shift-mode hold, read by    route-r10: -1.8 ps at SS     as above, 3.0 ps apart at this end    hold at ends under 5 ps in each mode   flow +8.8, sign-off +6.7 ps
+sign-off                    (scan_in[23]); flow +1.5 ps                                        and corner                             at SS                        route-r11
+slew at the clock mux       route-r10: 0.385 ns against  net held constant in both modes, so   slew read with the mode ports free,    263 ps; sign-off: no pin     route-r11
+selects                     0.32 ns (6 pins)             the flow never read or repaired it    inverter INVx2 to INVx3                over the limit
 =========================== ============================ ===================================== ====================================== ============================ ========
 
 Shift-mode hold
@@ -168,7 +177,85 @@ route-r9   AO22 clock muxes, no gate copies in the tree, four register delays,  
 route-r10  route-r9 with a second ECO in the shift mode, hold at missed ends only    setup +0.4 ps, hold +10.4 ps,
                                                                                      shift hold +1.5 ps, schedule
                                                                                      7.7 / 7.5 ps
+route-r11  route-r10 with an ECO of one mode at one corner a session,                setup +7.8 ps, hold +10.4 ps,
+           the mux select inverter sized, setup at SS with 8 ps in hand,             shift hold +7.5 ps, schedule
+           hold at the ends under 5 ps                                               7.7 / 7.5 ps
 ========== ========================================================================= =================================
+
+Sign-off against the flow
+-------------------------
+
+The whole sign-off run of route-r10 (runs/signoff.rst) failed slack and
+electrical by small margins that the flow had not seen. The flow read the
+route-r10 database three ways against that run, all on the functional setup of
+the slot inputs at SS:
+
+================================================================ ==========
+Reading of route-r10                                             Setup
+================================================================ ==========
+flow, two corners loaded, its own extraction (final report)      +0.41 ps
+flow, one corner loaded, its own extraction (first ECO session)  +0.1 ps
+flow, two corners loaded, sign-off's SPEF of the SS corner       -3.41 ps
+sign-off, one corner loaded                                      -5.31 ps
+================================================================ ==========
+
+Sign-off extracts the routed wires with its own tool; its SPEF, read into the
+flow's session in place of the flow's own, moved the slot inputs by 3.8 ps.
+Loading one corner in place of two moved them by 0.3 ps. The last 1.6 to 1.9
+ps, between the flow with sign-off's SPEF and sign-off itself, was not traced.
+The same gap has the other sign in hold: sign-off read the scan input of the
+register reset synchronizer at -1.8 ps in the shift mode at SS, and a
+one-corner session of the flow at +1.2 ps.
+
+The slew miss is the net from the ``scan_mode`` inverter to the select pins of
+the five clock muxes, about 100 um long. Both modes hold ``scan_mode``
+constant, so the flow's timing gives that net no slew, and no repair ever
+looked at it. Sign-off reports the slew against the library's limit of 0.32
+ns all the same.
+
+Route-r11 adds four ECO stages to the routed database of route-r10
+(flow/eco_corner.tcl, stages 5_5 to 5_8), each in a session of one mode at
+one corner, because the port budgets take their reference register from the
+corners loaded when the constraints are read. Each session extracts the
+wires, writes them to SPEF and reads them back, as the final stage now does.
+The functional session at SS first reads every slew with the case analysis of
+``scan_mode`` and ``scan_en`` lifted: it finds exactly the six pins that
+sign-off reported and steps the inverter up until the worst slew is 40 ps
+under the limit. It then repairs setup with 8 ps in hand, over the 5.4 ps
+gap, which resized 58 cells. Every session repairs hold at the ends under 5 ps
+only. A first version padded the ends that met hold narrowly as well (the
+repair's default), which put 127 delay cells on the design, some on the slot
+inputs, whose functional setup only the SS session sees: the slot inputs then
+read -18.9 ps at SS. That version was not kept.
+
+::
+
+    eco: func at slow starts at setup 0.1 ps, hold 23.2 ps
+    eco: 6 pins over their slew limit with the mode ports free
+    eco: slew at _159970_/B1, _159670_ now INVx3_ASAP7_75t_L, worst slew on its net 263.1 ps against 320.0
+    eco: func at slow ends at setup 7.9 ps, hold 23.2 ps
+    eco: shift at slow starts at setup 7488.6 ps, hold 1.3 ps
+    eco: shift at slow ends at setup 7488.6 ps, hold 8.8 ps
+
+The final timing now runs one session for each mode at each corner. Route-r11
+reads functional setup +7.8 ps at SS, +74.2 ps at TT and +103.1 ps at FF,
+functional hold +23.1, +18.3 and +10.4 ps, and shift-mode hold +8.8, +10.9
+and +7.5 ps, with no router violation. The clock report did not move: insertion
+298.0 ps at SS, skew 14.4 ps, schedule worst error 7.7 ps at SS and 7.5 ps at
+FF, hold share 2.39% (7,363 cells).
+
+Sign-off's whole run of route-r11 (runs/signoff.rst) passed slack and
+electrical. It read functional setup +4.3 ps at SS (``slot_data[113]``),
++69.0 ps at TT and +98.8 ps at FF, functional hold +24.2, +17.4 and +9.9 ps,
+and shift-mode hold +6.7 ps at SS (``mgmt_write``), +11.2 ps at TT and +6.9 ps
+at FF, with no pin over the slew limit. Its functional setup lies 3.5 ps below
+the flow's one-corner reading at SS and 5.2 ps below it at TT; the 8 ps margin
+covered the gap at SS with 4.3 ps to spare.
+
+::
+
+    PASS  electrical   13 of 13 items passed, 5626 s
+    PASS  slack        36 of 36 items passed, 5656 s
 
 What was not checked
 --------------------

@@ -1,6 +1,55 @@
 Whole sign-off run
 ==================
 
+Route-r11
+---------
+
+The whole sign-off run (``signoff run signoff/gfpt_demap.toml -j 4 --record``)
+judged the routed layout of run route-r11, built by the flow of commit b89ef26,
+in both modes at SS, TT and FF, with an empty pending list. It took 2 h 53 min
+(10,353 s to its last check), with a CI run of commit 1f3f240 beside it for
+61 minutes. It wrote runs/signoff.csv.
+
+::
+
+    PASS  electrical   13 of 13 items passed, 5626 s
+    PASS  slack        36 of 36 items passed, 5656 s
+    PASS  ir           2 of 2 items passed, 8329 s
+    PASS  drc          3 of 3 items passed, 9266 s
+    PASS  routing      5 of 5 items passed, 10353 s
+    figures: ... power_mw=304.73 period_ns=0.709 setup_slack_ns=0.004272 hold_slack_ns=0.006673 timed_endpoints=1.1965e+05 ...
+    SIGNOFF PASS gfpt_demap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ==================================  ==================================
+Figure                      flow, one corner a session          sign-off
+==========================  ==================================  ==================================
+setup slack, func, SS       +7.8 ps                             +4.3 ps (slot_data[113])
+setup slack, func, TT       +74.2 ps                            +69.0 ps
+setup slack, func, FF       +103.1 ps                           +98.8 ps
+hold slack, func, SS/TT/FF  +23.1, +18.3, +10.4 ps              +24.2, +17.4, +9.9 ps
+hold slack, shift, SS       +8.8 ps                             +6.7 ps (mgmt_write)
+hold slack, shift, TT/FF    +10.9, +7.5 ps                      +11.2, +6.9 ps
+slew, mode ports free       no pin over the limit               no pin over the limit
+IR drop                     not run                             2.54% VDD, 2.35% VSS (limit 3%)
+total power                 not run                             304.7 mW
+==========================  ==================================  ==================================
+
+The notes that the run printed, in short: the macros' timing views are typical
+only, so paths through them are estimates, and so are power and IR drop; the
+deck ran on 114 of the die's 567 windows; equivalence and the RTL check compare
+with ``scan_en`` and ``scan_mode`` at 0, and 42 of 91,466 compare points rest on
+20,000 random cycles; the hold cut of the shift-mode crossings
+(constraints/shift.sdc) needs the project's own proof, which the specification
+gives in its section "Modes and scan" from the scan flop's function; the eight surviving
+mutants are those listed in tb/README.rst. The record check compared nothing,
+because this run wrote the figures.
+
+Checks that passed: lock, design, size, structure, equiv, bench, grid,
+coverage, crossings, lvs, placement, rtl, electrical, parasitics, slack,
+corners, power, gatesim, macros, ir, drc, mutants, exceptions, clocks,
+constrained, sdc, routing and goals. Not applicable: rebuilt, frozen,
+antenna, levels, faults and record.
+
 Route-r10
 ---------
 
