@@ -24,18 +24,19 @@ management handshake are given in the interface description.
 Release 1.0
 -----------
 
-Release 1.0 is the routed layout of run route-r10, built by the flow of
-commit 91a8a24 from the frozen RTL, with the hand-off views that ``make
-views`` writes from it. It rests on the whole sign-off run of route-r10,
-which was stopped before it printed a verdict line. Its status reads:
+Release 1.0 is the routed layout of run route-r11, built by the flow of
+commit b89ef26 from the frozen RTL of commit d850f3f, with the hand-off views
+that ``make views`` writes from it. A CI run of commit 1f3f240 on a clean
+clone rebuilt its DEF bit for bit. It rests on the whole sign-off run of
+route-r11 (run record "Whole sign-off run", section "Route-r11"), whose
+verdict line reads:
 
 ::
 
-    signoff run -j 4 --record of route-r10, stopped after 3 h 5 min: 20 passed; failed: slack, electrical;
-    not reported: routing, clocks, sdc, constrained, exceptions, levels, goals, faults, record
+    SIGNOFF PASS gfpt_demap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The block is not signed off. Its misses and their figures are listed in
-signoff/pending and in the README.
+The block is signed off. The pending list is empty. The estimates and known
+limits that stand are listed in the integration notes and in the README.
 
 RTL freeze
 ----------
@@ -798,7 +799,14 @@ move. A buffer chain scales from FF to SS by about 1.9 and the core tree by
 about 1.5, so the domains end up to 15 ps from the mean at either corner (run
 route-r10). A hold repair in the shift mode follows the balance, and a second
 ECO on the routed design repairs the shift-mode hold of the ends that still
-miss, without resizing any cell (run record "Closure").
+miss, without resizing any cell (run record "Closure"). Four more ECO stages
+follow, each in a session of one mode at one corner, because the port budgets
+take their reference register from the corners that a session loads: the
+functional setup at SS with 8 ps in hand, the slew of every net with
+``scan_mode`` and ``scan_en`` free of their case analysis (the clock mux
+select inverter is INVx3 from run route-r11 on), and hold at the ends under
+5 ps in each mode at SS and FF (run record "Closure", section "Sign-off
+against the flow").
 
 The functional crossings between domains end on the D pin of a
 synchronizer's first stage or of a held-data register, and their hold checks

@@ -9,9 +9,9 @@ clock through a two-clock egress buffer. The design is written in
 SystemVerilog, implemented by Tcl stages under make, and judged by the
 installed `signoff` command.
 
-![floorplan of run route-r10](doc/layout_floorplan.png)
+![floorplan of run route-r11](doc/layout_floorplan.png)
 
-The picture shows the floorplan of run route-r10, drawn from its routed DEF by
+The picture shows the floorplan of run route-r11, drawn from its routed DEF by
 flow/floorplan_picture.py (`make build/final/floorplan.png`) without wires or
 power grid. Each standard cell is coloured by its unit: lane logic blue, pool
 orange, egress green, register engine purple, management port yellow, clock
@@ -25,78 +25,79 @@ and resets on the east edge, the management, status and scan ports on the south
 edge, and the core clock and reset on the north edge. The routed layout with
 its wires is shown in doc/layout_route.png for reference.
 
-**Release 1.0. The design is not signed off.** The release rests on the whole
-sign-off run of route-r10, which failed. It is routed at full
-size with no router violation. Of the checks that reported, every one passed
-but two:
-functional setup misses by 5.3 ps at SS on 8 slot inputs, shift-mode hold by
-1.8 ps at SS on one scan input, and the slew at the select pins of the five
-clock muxes is 0.385 ns against 0.32 ns (see "Sign-off"). The run was stopped after 3 h 5 min, before its routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record items had reported, so it gave no verdict line. Its two failed checks already make it a failing run.
+**Release 1.0. The design is signed off.** The release is the routed layout
+of run route-r11 with its hand-off views, and rests on the whole sign-off run
+of route-r11, whose verdict line reads:
 
-The layout figures come from run route-r10, built by the flow of commit
-91a8a24 from the RTL of commit d850f3f (the RTL is frozen). The bench figures
-come from commit 63e4c77 and the latency figure from commit 3a67503.
+```
+SIGNOFF PASS gfpt_demap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
+
+The layout figures come from run route-r11, built by the flow of commit
+b89ef26 from the RTL of commit d850f3f (the RTL is frozen); a CI run of commit
+1f3f240 on a clean clone rebuilt its DEF bit for bit. The bench figures come
+from commit 63e4c77 and the latency figure from commit 3a67503.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 709 ps at SS with OCV, hold at SS and FF, in func and shift | flow, extracted: func setup +0.4 ps at SS, hold +10.4 ps; shift hold +1.5 ps. Sign-off: func setup -5.3 ps at SS (8 slot inputs), shift hold -1.8 ps at SS (scan_in[23]), every other mode and corner met | route-r10 |
-| size | about 85,000 placed instances | 157,404 synthesized cells; 177,427 standard cells and 34 macros routed | synth-l1r, route-r10 |
+| core clock | 709 ps at SS with OCV, hold at SS and FF, in func and shift | sign-off: func setup +4.3 ps at SS (slot_data[113]), +69.0 at TT, +98.8 at FF; func hold +24.2, +17.4, +9.9 ps; shift hold +6.7, +11.2, +6.9 ps. Flow, extracted, one corner a session: func setup +7.8 ps at SS; shift hold +7.5 ps at FF | route-r11, sign-off |
+| size | about 85,000 placed instances | 157,404 synthesized cells; 177,428 standard cells and 34 macros routed | synth-l1r, route-r11 |
 | lane count | 1 to 2, planned 2 | 1, set from the first synthesis | synth-l1 |
 | throughput | 128 payload bits per lane cycle | 128.00 | bench test=workload |
 | superblock latency | at most 13 core cycles | 13 (12 when the first group holds a character), measured at the egress macros' write ports over 2,714 superblocks | latency run, commit 3a67503 |
-| macros | 44 at LANES = 2, 34 at LANES = 1 | 34 placed, 44 clock pins on core_clk | route-r10 |
-| outline | at most 54,740 um2, about 1.3 to 1 at 62% | die 266.058 x 205.740 um (54,738.8 um2), core 261.738 x 201.420 um, 62.0% of the synthesized area; 66% after repair | synth-l1r, route-r10 |
-| insertion delay | at most 380 ps | 298.0 ps at SS, 196.9 ps at FF | route-r10, clock report |
-| core_clk skew | at most 60 ps | 14.4 ps at SS, 14.8 ps at FF | route-r10, clock report |
-| skew schedule | plan at least 65 ps early at SS and within 100 ps, met within 15 ps | plan -72 ps at SS and -47 ps at FF; realized -64.3 to -77.6 ps at SS; 44 of 44 met, worst error 7.7 ps at SS and 7.5 ps at FF (doc/skew_schedule.rst) | route-r10, clock report |
-| hold buffers | under 7% of cell area | 2.39% (7,362 cells, 605.1 um2) | route-r10, clock report |
-| SLVT share | at most 32% of cells | 14.1% | route-r10 |
-| routing | M1 to M7 for signals, no router violation | 0 router violations, overflow 51 at global route | route-r10 |
-| scan | every flop on a chain, 24 chains | 28,499 flops, 24 chains, every chain shifts a pattern without a lost bit | route-r10, scan shift |
+| macros | 44 at LANES = 2, 34 at LANES = 1 | 34 placed, 44 clock pins on core_clk | route-r11 |
+| outline | at most 54,740 um2, about 1.3 to 1 at 62% | die 266.058 x 205.740 um (54,738.8 um2), core 261.738 x 201.420 um, 62.0% of the synthesized area; 66% after repair | synth-l1r, route-r11 |
+| insertion delay | at most 380 ps | 298.0 ps at SS, 196.9 ps at FF | route-r11, clock report |
+| core_clk skew | at most 60 ps | 14.4 ps at SS, 14.8 ps at FF | route-r11, clock report |
+| skew schedule | plan at least 65 ps early at SS and within 100 ps, met within 15 ps | plan -72 ps at SS and -47 ps at FF; realized -64.3 to -77.6 ps at SS; 44 of 44 met, worst error 7.7 ps at SS and 7.5 ps at FF (doc/skew_schedule.rst) | route-r11, clock report |
+| hold buffers | under 7% of cell area | 2.39% (7,363 cells, 604.2 um2) | route-r11, clock report |
+| SLVT share | at most 32% of cells | 14.1% (25,058 of 177,428) | route-r11 |
+| routing | M1 to M7 for signals, no router violation | 0 router violations, overflow 51 at global route | route-r11 |
+| scan | every flop on a chain, 24 chains | 28,499 flops, 24 chains, every chain shifts a pattern without a lost bit | route-r11, scan shift |
 | coverage | 90% of lines and branches | 99.2% of lines, 97.9% of branches | commit 63e4c77 |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | commit 63e4c77 |
-| IR drop | 3% per rail | 2.54% on VDD, 2.35% on VSS (static, macro power estimated) | route-r10, sign-off |
-| views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS | all built by `make views`; the view check passes at SS, TT and FF | route-r10 |
+| IR drop | 3% per rail | 2.54% on VDD, 2.35% on VSS (static, macro power estimated); total power 304.7 mW | route-r11, sign-off |
+| views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS | all built by `make views`; the view check passes at SS, TT and FF | route-r11 |
 
-The flow's slack figures come from `build/final/timing.rpt` and
-`build/final/timing_shift.rpt`. Flat timing across a hierarchy does not apply,
+The flow's slack figures come from the six one-corner reports
+`build/final/timing_MODE_CORNER.rpt`, each mode at SS, TT and FF in a session of
+its own. Flat timing across a hierarchy does not apply,
 because the partition is one flat level.
 
 ## Sign-off
 
-The whole sign-off run of route-r10 (`signoff run signoff/gfpt_demap.toml -j 4
---record`, with a CI run beside it for its first 50 minutes) judged the layout
-in both modes at SS, TT and FF (runs/signoff.rst). It was stopped after 3 h 5
-min, before nine checks had reported, so it printed no verdict line.
+The whole sign-off run of route-r11 (`signoff run signoff/gfpt_demap.toml -j 4
+--record`, 2 h 53 min, with an empty pending list) judged the layout in both
+modes at SS, TT and FF and passed every check that applies (runs/signoff.rst).
+Short excerpts:
 
 ```
-signoff run -j 4 --record of route-r10, stopped after 3 h 5 min: 20 passed; failed: slack, electrical;
-not reported: routing, clocks, sdc, constrained, exceptions, levels, goals, faults, record
-FAIL  slack        34 of 36 items passed
-        fail setup/func/SS: -0.005314 ns (at least 0), slot_data[115] to g_lane[0].u_lane.in_data[115]$_DFF_P_/D; 8 of 58776 endpoints miss, by 0.01038 ns in all
-        fail hold/shift/SS: -0.001796 ns (at least 0), scan_in[23] to u_reg_reset.u_sync.stage[0]$_DFF_P_/SI; 1 of 58340 endpoints miss, by 0.001796 ns in all
-FAIL  electrical   11 of 13 items passed
-        fail slew/func/SS: 6 pins over; worst _159970_/B1 0.3846 ns (at most 0.32), _159997_/B1 0.3812 ns (at most 0.32)
+PASS  electrical   13 of 13 items passed, 5626 s
+PASS  slack        36 of 36 items passed, 5656 s
+PASS  ir           2 of 2 items passed, 8329 s
+PASS  drc          3 of 3 items passed, 9266 s
+PASS  routing      5 of 5 items passed, 10353 s
+figures: ... power_mw=304.73 period_ns=0.709 setup_slack_ns=0.004272 hold_slack_ns=0.006673 ...
+SIGNOFF PASS gfpt_demap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-Each miss lies a few picoseconds beyond the flow's own figures, which gave
-+0.4 ps for the slot inputs, +1.5 ps for the scan input and no slew violator,
-so sign-off's extraction reads these nets slower than the flow's. The slew
-miss is the net of the inverter of ``scan_mode`` (INVx2), which runs about
-100 um to the five clock muxes' select pins. The shift mode holds that net
-constant and the functional mode too, so its slew changes no timing, but the
-limit is the library's. The fix, left open, is a scripted ECO on the routed
-database with a margin of about 6 ps for functional setup and 2 ps for
-shift-mode hold against sign-off's reading, and a larger inverter or a buffer
-beside the far muxes; the slack and electrical rows in signoff/pending carry
-these figures. The run record "Closure" (runs/closure.rst) gives the causes
-and fixes of every class of miss from route-r6 to route-r10.
+The run before it, of route-r10, failed slack (functional setup -5.3 ps on 8
+slot inputs, shift hold -1.8 ps at one scan input) and electrical (slew 0.385
+ns against 0.32 ns at the clock mux selects), beyond the flow's own figures.
+Sign-off's extraction read the slot inputs about 3.8 ps slower than the
+flow's, and the flow's timing never gave the select net a slew, because both
+modes hold it constant. Route-r11 adds an ECO of one mode at one corner a
+session on the routed database: it reads slew with the mode ports free and
+sizes the select inverter from INVx2 to INVx3, repairs functional setup at SS
+with 8 ps in hand, and repairs hold at the ends under 5 ps in each mode and
+corner. The run record "Closure" (runs/closure.rst) gives the causes and fixes
+of every class of miss from route-r6 to route-r11.
 
-A CI run of commit 91a8a24 on a clean clone with an empty HOME passed, "16
-passed, 0 failed", in 50 minutes with the whole sign-off run beside it, and
-rebuilt the DEF of route-r10 bit for bit.
+A CI run of commit 1f3f240 on a clean clone with an empty HOME passed, "16
+passed, 0 failed", in 61 minutes with the whole sign-off run beside it, and
+rebuilt the DEF of route-r11 bit for bit.
 
 ## Hand-off views
 
@@ -121,38 +122,40 @@ budgets, resets, power, scan and the known limits for the chip team.
 ## What is closed and what is open
 
 Closed: the specification, interface, design review table, integration notes
-and the skew schedule table of route-r10 (doc/), the reference model and its
+and the skew schedule table of route-r11 (doc/), the reference model and its
 table checks (model/), the full RTL at LANES = 1, frozen, the self-checking
 testbench (all ten runs pass in sign-off's bench check, coverage and mutants
 meet their bars, and the resets run passes in four states with no unknown
 control output), the latency simulation, the constraints for the functional
 and scan shift modes, and the flow through synthesis, floorplan, scan,
 placement, clock tree with the skew schedule, the shift-mode balance, repair
-at both corners, routing, an ECO in each mode on extracted wires, fill, GDS
-and the hand-off views. The project's own checks pass on route-r10: scan
-shift, clock report (schedule, insertion, skew, hold share), the committed
-skew schedule table against the layout, the view check, SLVT share, floorplan
-check, equivalence of the final netlist with the RTL, the pin table and the
-latency run. Each is shown failing on a bad input. The router leaves no
-violation. The run record runs/closure.rst gives each class of miss from
-route-r6 to route-r10 with its cause and fix.
+at both corners, routing, an ECO in each mode on extracted wires, an ECO of
+one mode at one corner a session, fill, GDS and the hand-off views. Sign-off
+passes whole on route-r11, and signoff/pending is empty. The project's own
+checks pass on route-r11: scan shift, clock report (schedule, insertion,
+skew, hold share), the committed skew schedule table against the layout, the
+view check, SLVT share, floorplan check, equivalence of the final netlist
+with the RTL, the pin table, the flow's timing and routing checks and the
+latency run. Each is shown failing on a bad input. The run record
+runs/closure.rst gives each class of miss from route-r6 to route-r11 with its
+cause and fix.
 
-Open:
+Open, none of them a sign-off item:
 
-- Sign-off's slack and electrical checks fail on route-r10 by the small
-  margins above, each listed in signoff/pending with its figure and fix. No
-  layout after route-r10 was judged.
 - One skew-schedule endpoint, the write clock of context macro 2, runs 64.3 ps
   early at SS, 0.7 ps short of the architecture's 65 ps aim, while it meets
   its plan of -72 ps within 7.7 ps.
-- The functional setup margin is +0.4 ps in the flow, on the slot inputs,
-  whose window between setup at SS and hold at FF is a few picoseconds wide
-  under the port budgets and the 5% derate.
+- Sign-off's timing reads functional setup 3.5 ps (SS) to 5.2 ps (TT) below
+  the flow's own one-corner reading; about 3.8 ps of the gap seen on route-r10
+  comes from the extraction, and the rest was not traced. The ECO keeps 8 ps
+  in hand for it, and sign-off's setup margin is +4.3 ps.
 - The capture cycle of scan is neither constrained nor simulated.
 - The simulator's own Verilator front end fails the pool and pooldrop runs of
   the testbench, which pass under Verilator as sign-off runs it; the cause was
   not found. Eight mutants survive, each with its reason in tb/README.rst.
 - The cell count is about twice the planned size (runs/first_synthesis.rst).
+- CI took 61 minutes beside a sign-off run, 54 of them for the flow to the
+  views, against an aim of 30.
 
 ## Use
 
