@@ -3,6 +3,7 @@
   "files": [
     "rtl/gfpt_pkg.sv",
     "rtl/client_egress.sv",
+    "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/decode_65b.sv",
     "rtl/egress_encoder.sv",

@@ -4,6 +4,7 @@ module egress_pool #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_enable,
   input  logic                   sb_valid,
   input  logic [4:0]             sb_client,
   input  logic [511:0]           sb_data,
@@ -91,6 +92,7 @@ module egress_pool #(
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     pool_entry u_entry (
       .clk                (clk),
+      .test_enable        (test_enable),
       .load               (write_entry[i]),
       .load_client        (sb_client),
       .load_data          (sb_data),

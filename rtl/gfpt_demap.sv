@@ -208,6 +208,7 @@ module gfpt_demap
     ) u_pool (
       .clk              (core_clk_root),
       .rst              (core_rst),
+      .test_enable      (scan_en),
       .sb_valid         (sb_valid[l]),
       .sb_client        (sb_client[5*l+:5]),
       .sb_data          (sb_data),
@@ -298,6 +299,7 @@ module gfpt_demap
   ) u_reg_engine (
     .clk              (core_clk_root),
     .rst              (core_rst),
+    .test_enable      (scan_en),
     .req              (req),
     .req_write        (req_write),
     .req_addr         (req_addr),
@@ -329,10 +331,11 @@ module gfpt_demap
   );
 
   // test
-  // scan_en and scan_in reach the flops when the chains are stitched after placement
+  // scan_en opens the clock gates here, and reaches the flops with scan_in when the chains are
+  // stitched after placement
   /* verilator lint_off UNUSEDSIGNAL */
   logic scan_unused;
-  assign scan_unused = scan_en ^ (^scan_in);
+  assign scan_unused = ^scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
   assign scan_out = '0;
 

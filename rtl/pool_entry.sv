@@ -1,5 +1,6 @@
 module pool_entry (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         load,
   input  logic [4:0]   load_client,
   input  logic [511:0] load_data,
@@ -15,20 +16,38 @@ module pool_entry (
 );
 
   // block b is {flag, eight octets}, bit b of current and rest
-  logic [7:0][64:0] blocks;
-  logic [7:0]       current;
-  logic [7:0]       rest;
-  logic [7:0]       next_current;
+  logic [64:0] blocks [8];
+  logic [7:0]  current;
+  logic [7:0]  rest;
+  logic [7:0]  next_current;
+  logic [7:0]  block_clk;
 
   assign next_current = rest & (~rest + 8'd1);
 
+  // superblock store
+  // each block holds for the superblock's whole stay in the pool, so its clock is gated by the load;
+  // the client and flags load with the first block
+  for (genvar b = 0; b < 8; b++) begin : g_block
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_enable),
+      .gated_clk   (block_clk[b])
+    );
+
+    always_ff @(posedge block_clk[b]) begin
+      blocks[b] <= {load_flags[7-b], load_data[511-64*b -: 64]};
+    end
+  end
+
+  always_ff @(posedge block_clk[0]) begin
+    client <= load_client;
+    uncorrectable <= load_uncorrectable;
+  end
+
+  // block order
   always_ff @(posedge clk) begin
     if (load) begin
-      for (int b = 0; b < 8; b++) begin
-        blocks[b] <= {load_flags[7-b], load_data[511-64*b -: 64]};
-      end
-      client <= load_client;
-      uncorrectable <= load_uncorrectable;
       current <= load_current;
       rest <= load_rest;
     end else if (advance) begin

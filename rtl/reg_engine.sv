@@ -5,6 +5,7 @@ module reg_engine
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      test_enable,
 
   input  logic                      req,
   input  logic                      req_write,
@@ -415,6 +416,7 @@ module reg_engine
     ) u_header_errors (
       .clk         (clk),
       .rst         (rst),
+      .test_enable (test_enable),
       .increment   (header_increment[c]),
       .clear       (clear_go && clear_client[c] && clear_kind[0]),
       .clear_base  (residual),
@@ -426,6 +428,7 @@ module reg_engine
     ) u_corrected (
       .clk         (clk),
       .rst         (rst),
+      .test_enable (test_enable),
       .increment   (corrected_increment[c]),
       .clear       (clear_go && clear_client[c] && clear_kind[1]),
       .clear_base  (residual),
@@ -437,6 +440,7 @@ module reg_engine
     ) u_uncorrectable (
       .clk         (clk),
       .rst         (rst),
+      .test_enable (test_enable),
       .increment   (uncorrectable_increment[c]),
       .clear       (clear_go && clear_client[c] && clear_kind[2]),
       .clear_base  (residual),
@@ -448,6 +452,7 @@ module reg_engine
     ) u_dropped (
       .clk         (clk),
       .rst         (rst),
+      .test_enable (test_enable),
       .increment   (dropped_increment[c]),
       .clear       (clear_go && clear_client[c] && clear_kind[3]),
       .clear_base  (residual),
@@ -461,6 +466,7 @@ module reg_engine
     ) u_slot_drops (
       .clk         (clk),
       .rst         (rst),
+      .test_enable (test_enable),
       .increment   (slot_drop_increment[l]),
       .clear       (clear_go && clear_lane[l]),
       .clear_base  (residual),
