@@ -42,7 +42,7 @@ equiv-reference:
 	@test -d $(EQUIV_STAGES) || (echo "equiv: no synthesis stages in $(EQUIV_STAGES)" >&2; exit 1)
 	@rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/*.log $(EQUIV_DIR)/*.yaml $(EQUIV_DIR)/*.json
 	@mkdir -p $(EQUIV_DIR)/in
-	$(GATESYN) ref --top $(DESIGN) $(foreach macro,$(EQUIV_MACROS),--blackbox $(macro)) --remove-port scan_out \
+	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(foreach macro,$(EQUIV_MACROS),--blackbox $(macro)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.findings --threads $(THREADS) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(EQUIV_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
 
