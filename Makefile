@@ -22,7 +22,7 @@ TIMING_CORNERS := slow typical fast
 CORNER_TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,$(TIMING_CORNERS),$(FINAL_DIR)/timing_$(mode)_$(corner).rpt))
 
 .PHONY: all synth floorplan place cts route final gds views signoff pins picture versions FORCE
-.PHONY: ci test model-check function early floorplan-check four-state latency tools-check scan-shift clock-report skew-schedule pin-table layout-check slvt-share route-check timing-check view-check
+.PHONY: ci test model-check function early floorplan-check four-state latency tools-check scan-shift clock-report skew-schedule pin-table layout-check slvt-share route-check timing-check view-check drop-in-check
 .DELETE_ON_ERROR:
 
 all: final
@@ -374,6 +374,20 @@ view-check: views $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/layout_$(co
 	@grep "setup of slot_data\[0\]" $(LOG_DIR)/view_check_changed_arc.log && tail -1 $(LOG_DIR)/view_check_changed_arc.log
 	@echo "view check fails on a changed arc, as it must"
 
+# the LEF against the committed pin table of release 1.0, so that the chip can take this release in its place
+DROP_IN_TABLE := flow/release_1_0_pins.txt
+
+drop-in-check: $(FINAL_DIR)/$(DESIGN).lef
+	@mkdir -p $(VIEW_CHECK_DIR) $(LOG_DIR)
+	python3 flow/drop_in_pins.py --check $(DROP_IN_TABLE) --lef $(FINAL_DIR)/$(DESIGN).lef
+	@# the check must fail on a copy of the LEF with one pin moved by 2 um, and on that pin alone
+	python3 tests/cases/bad_views.py lef --pin core_clk --move 2.0 $(FINAL_DIR)/$(DESIGN).lef $(VIEW_CHECK_DIR)/drop_in_moved_pin.lef
+	@if python3 flow/drop_in_pins.py --check $(DROP_IN_TABLE) --lef $(VIEW_CHECK_DIR)/drop_in_moved_pin.lef > $(LOG_DIR)/drop_in_moved_pin.log 2>&1; then \
+	  echo "drop-in check passed a moved pin" >&2; exit 1; fi
+	@grep "^pin core_clk moved" $(LOG_DIR)/drop_in_moved_pin.log && grep "^drop-in check: 1 difference " $(LOG_DIR)/drop_in_moved_pin.log \
+	  || (cat $(LOG_DIR)/drop_in_moved_pin.log; exit 1)
+	@echo "drop-in check fails on a moved pin, as it must"
+
 floorplan-check: place
 	openroad -python -exit flow/check_floorplan.py $(PLACE_DIR)/3_3_detail_place.def $(PLACE_DIR)/scan_chains.txt > $(LOG_DIR)/floorplan_check.log 2>&1 || (cat $(LOG_DIR)/floorplan_check.log; exit 1)
 	@tail -3 $(LOG_DIR)/floorplan_check.log
@@ -478,14 +492,14 @@ slvt-share: $(NETLIST)
 # the whole sign-off from a clean build to GDS, with the project's own scripts
 SIGNOFF_JOBS ?= 2
 signoff: final
-	$(MAKE) --no-print-directory four-state latency scan-shift skew-schedule pin-table view-check equiv equiv-broken floorplan-check slvt-share
+	$(MAKE) --no-print-directory four-state latency scan-shift skew-schedule pin-table view-check drop-in-check equiv equiv-broken floorplan-check slvt-share
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(DESIGN)
 
 # the continuous-integration run, which is also the test command
 # steps beside the flow, on the placed design and on the finished layout
 CI_BESIDE := model-check pin-table function four-state latency
 CI_PLACED := early floorplan-check
-CI_ROUTED := scan-shift skew-schedule slvt-share equiv route-check timing-check layout-check view-check
+CI_ROUTED := scan-shift skew-schedule slvt-share equiv route-check timing-check layout-check view-check drop-in-check
 CI_THREADS := 4
 CI_LOG_DIR := $(LOG_DIR)/ci
 
