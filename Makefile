@@ -125,10 +125,11 @@ $(PLACE_DIR)/3_2_scan_stitch.odb: $(PLACE_DIR)/3_2.sha
 	@grep -c "^scan stitch: chain" $(LOG_DIR)/3_2_scan_stitch.log
 
 $(PLACE_DIR)/3_3.sha: $(PLACE_DIR)/3_2_scan_stitch.odb FORCE
-	$(call stamp,$(PLACE_DIR)/3_2_scan_stitch.odb flow/detail_place.tcl constraints/func.sdc $(FLOW_COMMON))
+	$(call stamp,$(PLACE_DIR)/3_2_scan_stitch.odb flow/detail_place.tcl flow/spare_cells.tcl constraints/func.sdc $(FLOW_COMMON))
 
 $(PLACE_DIR)/3_3_detail_place.odb: $(PLACE_DIR)/3_3.sha
 	$(call layout_run,flow/detail_place.tcl) > $(LOG_DIR)/3_3_detail_place.log 2>&1 || (tail -20 $(LOG_DIR)/3_3_detail_place.log; exit 1)
+	@grep "^spare cells:" $(LOG_DIR)/3_3_detail_place.log
 	@grep -A1 "^== report_wns\|^== report_tns" $(PLACE_DIR)/timing.rpt | grep -v "^=="
 
 # picture of the placed layout

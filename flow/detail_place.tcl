@@ -36,8 +36,22 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $port_buffered input ports buffered"
 
+source flow/spare_cells.tcl
+
 detailed_placement
 improve_placement
+
+# spare cells stay where the legalizer put them
+# FIRM is the database's name for the DEF status FIXED. the tie nets are held as well, so that no later repair buffers them
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+  }
+}
+
 check_placement -verbose
 
 # placed timing at ss with derates and uncertainty, clocks ideal

@@ -53,6 +53,12 @@ set unbuffered_ports {core_clk tx_clk_a tx_clk_b tx_clk_c reg_clk scan_clk scan_
 set port_buffer BUFx2_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL}
 
+# spare cells
+set spare_cells {INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x2_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x2_ASAP7_75t_L AOI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_share 0.01
+set spare_bin_size 20
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
