@@ -58,10 +58,17 @@ set site_width 0.054
 set row_height 0.27
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# release outline
+# the core and die stay those of release 1.0, so that pins and macros land where the chip expects them;
+# the outline that the cells would take at the planned utilization is reported beside it
+set derived [format "%.3f x %.3f" $core_width $core_height]
+lassign $release_core core_width core_height
+if {$core_height < $least_height} { error "floorplan: the release core is lower than the macro columns need" }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%s at %.0f%%), utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $derived [expr {100 * $utilization}] \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \

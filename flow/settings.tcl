@@ -4,6 +4,8 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # floorplan
 set utilization 0.62
+# core of release 1.0, held so that later releases drop into the chip unchanged
+set release_core {261.738 201.420}
 set aspect_ratio 1.3
 set core_margin 2.16
 set site asap7sc7p5t
