@@ -274,9 +274,16 @@ function:
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 FOUR_STATE_DIR := $(BUILD)/four_state
 
-four-state:
+# simulation models of the kit cells that the RTL instantiates (the clock gates)
+CELL_MODELS := $(BUILD)/cells/cells.v
+
+$(CELL_MODELS): scan/gen_scan_shift.py
+	@mkdir -p $(@D)
+	python3 scan/gen_scan_shift.py models --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --output $@
+
+four-state: $(CELL_MODELS)
 	@mkdir -p $(FOUR_STATE_DIR)
-	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) > $(FOUR_STATE_DIR)/files.f
+	printf '%s\n' $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(FOUR_STATE_DIR)/files.f
 	$(call sim_run,$(FOUR_STATE_DIR)/files.f,gfpt_demap_tb,9) +test=resets +seed=9 < /dev/null > $(FOUR_STATE_DIR)/resets.log 2>&1 || (tail -20 $(FOUR_STATE_DIR)/resets.log; exit 1)
 	@grep -q "^BENCH PASS" $(FOUR_STATE_DIR)/resets.log && ! grep -q "BENCH FAIL" $(FOUR_STATE_DIR)/resets.log || (tail -20 $(FOUR_STATE_DIR)/resets.log; exit 1)
 	@echo "four-state resets run: BENCH PASS"
@@ -287,16 +294,16 @@ LATENCY_DIR := $(BUILD)/latency
 LATENCY_BENCH := tb/gfpt_line_pkg.sv tb/latency/gfpt_latency_pkg.sv tb/latency/gfpt_latency_tb.sv
 LATENCY_PATCH := tests/cases/latency_write_stage.patch
 
-latency:
+latency: $(CELL_MODELS)
 	@mkdir -p $(LATENCY_DIR)
-	printf '%s\n' $(RTL_FILES) $(LATENCY_BENCH) > $(LATENCY_DIR)/files.f
+	printf '%s\n' $(CELL_MODELS) $(RTL_FILES) $(LATENCY_BENCH) > $(LATENCY_DIR)/files.f
 	timeout 300 $(call latency_sim_run,$(LATENCY_DIR)/files.f,gfpt_latency_tb,1) < /dev/null > $(LATENCY_DIR)/latency.log 2>&1 || (tail -40 $(LATENCY_DIR)/latency.log; exit 1)
 	@sed -n '/^latency classes/,/^FIGURE/p' $(LATENCY_DIR)/latency.log
 	@grep -q "^LATENCY PASS" $(LATENCY_DIR)/latency.log && ! grep -q "^FAIL " $(LATENCY_DIR)/latency.log || (tail -20 $(LATENCY_DIR)/latency.log; exit 1)
 	@echo "latency run: LATENCY PASS"
 	rm -rf $(LATENCY_DIR)/patched && mkdir -p $(LATENCY_DIR)/patched && cp -R rtl $(LATENCY_DIR)/patched/
 	patch -p1 -s -d $(LATENCY_DIR)/patched < $(LATENCY_PATCH)
-	printf '%s\n' $(patsubst rtl/%,$(LATENCY_DIR)/patched/rtl/%,$(RTL_FILES)) $(LATENCY_BENCH) > $(LATENCY_DIR)/files_patched.f
+	printf '%s\n' $(CELL_MODELS) $(patsubst rtl/%,$(LATENCY_DIR)/patched/rtl/%,$(RTL_FILES)) $(LATENCY_BENCH) > $(LATENCY_DIR)/files_patched.f
 	@if timeout 300 $(call latency_sim_run,$(LATENCY_DIR)/files_patched.f,gfpt_latency_tb,1) < /dev/null > $(LATENCY_DIR)/latency_patched.log 2>&1; then \
 	  echo "latency simulation passed a copy with one more register stage in the write path" >&2; exit 1; fi
 	@grep "^FAIL latency: sb_latency_cycles" $(LATENCY_DIR)/latency_patched.log && grep -q "^LATENCY FAIL" $(LATENCY_DIR)/latency_patched.log \

@@ -8,7 +8,7 @@ read_db $stage_dir/3_1_global_place.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# clock root of a net, through buffers and inverters, as the net at a port or at a clock mux
+# clock root of a net, through buffers, inverters and clock gates, as the net at a port or at a clock mux
 proc clock_root {net} {
   while {1} {
     set driver ""
@@ -17,6 +17,10 @@ proc clock_root {net} {
     }
     if {$driver eq ""} { return $net }
     set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     set inputs [lmap iterm [$inst getITerms] {
       expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
     }]
