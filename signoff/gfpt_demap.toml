@@ -139,3 +139,9 @@ reason = "each tile and register reset input is sampled by a two-stage reset syn
 what = "unread_input"
 names = ["mgmt_wdata[2]", "mgmt_wdata[3]", "mgmt_wdata[4]", "mgmt_wdata[5]", "mgmt_wdata[6]", "mgmt_wdata[7]"]
 reason = "bits 7:2 of a provisioning word are reserved, written as anything and read as 0, so no register holds them"
+
+# standard-cell power on the workload, 30% below release 1.0's 90.3 mW
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "sequential_power_mw + clock_power_mw + combinational_power_mw"
+max = 63.0
