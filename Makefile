@@ -321,18 +321,23 @@ layout-check: final
 
 # the flow's extracted slack of both modes at each corner, one session each, held to signoff/pending;
 # sign-off's own slack check takes about 45 minutes here and runs with make signoff
-timing_gate = awk '/^worst slack (max|min)/ { print FILENAME ": " $$0; if ($$4 < 0) bad = 1 } END { exit bad }' $(2) \
+timing_gate = awk '/^(worst|gate) slack (max|min)/ { print FILENAME ": " $$0; if ($$4 < 0) bad = 1 } END { exit bad }' $(2) \
   || grep -q "^$(DESIGN):slack " $(1) || (echo "negative slack that $(1) does not list" >&2; exit 1)
 
 timing-check: final
 	@for report in $(CORNER_TIMING_REPORTS); do \
-	  test $$(grep -c "^worst slack" $$report) -eq 2 || { echo "no slack figures in $$report" >&2; exit 1; }; done
+	  test $$(grep -c "^worst slack" $$report) -eq 2 || { echo "no slack figures in $$report" >&2; exit 1; }; \
+	  test $$(grep -c "^gate slack" $$report) -eq 2 || { echo "no clock gate slack in $$report" >&2; exit 1; }; done
 	@$(call timing_gate,signoff/pending,$(CORNER_TIMING_REPORTS))
 	@# the gate must fail on a report with a negative slack and an empty pending list
 	@sed 's/^worst slack min .*/worst slack min -1.0/' $(firstword $(CORNER_TIMING_REPORTS)) > $(BUILD)/timing_bad.rpt
 	@if awk '/^worst slack (max|min)/ { if ($$4 < 0) bad = 1 } END { exit bad }' $(BUILD)/timing_bad.rpt; then \
 	  echo "timing check passed a negative slack" >&2; exit 1; fi
 	@echo "timing check fails on a negative slack, as it must"
+	@sed 's/^gate slack min [-0-9.]*/gate slack min -1.0/' $(firstword $(CORNER_TIMING_REPORTS)) > $(BUILD)/timing_bad_gate.rpt
+	@if ( $(call timing_gate,/dev/null,$(BUILD)/timing_bad_gate.rpt) ) > /dev/null 2>&1; then \
+	  echo "timing check passed a negative slack at a clock gate" >&2; exit 1; fi
+	@echo "timing check fails on a negative slack at a clock gate, as it must"
 
 # the router's own violation report of the last routing pass, held to signoff/pending; sign-off's
 # routing check takes too long for CI at this size and runs with make signoff
@@ -484,6 +489,14 @@ scan-shift: $(NETLIST) $(SCAN_CHAINS) scan/gen_scan_shift.py scan/scan_shift_tb.
 	@test "$$(awk '/^chain .* FAIL/ { printf "%s ", $$2 }' $(SCAN_DIR)/shift_bad.log)" = "4 5 20 " && grep -q "^SCAN FAIL: 3 of" $(SCAN_DIR)/shift_bad.log \
 	  || (tail -30 $(SCAN_DIR)/shift_bad.log; echo "scan shift did not fail on chains 4, 5 and 20 alone" >&2; exit 1)
 	@echo "scan shift fails on chains 4, 5 and 20 of the broken copy, as it must"
+	@# and on a copy with the test enable of one pool entry's clock gate tied low
+	python3 scan/gen_scan_shift.py untest --netlist $(NETLIST) --output $(SCAN_DIR)/untested.v
+	printf '%s\n' $(call SCAN_FILES,$(SCAN_DIR)/untested.v) > $(SCAN_DIR)/files_untested.f
+	@if timeout 900 $(call scan_sim_run,$(SCAN_DIR)/files_untested.f,scan_shift_tb) < /dev/null > $(SCAN_DIR)/shift_untested.log 2>&1; then \
+	  echo "scan shift passed a netlist with a clock gate's test enable tied low" >&2; exit 1; fi
+	@grep "^chain .* FAIL" $(SCAN_DIR)/shift_untested.log && grep "^SCAN FAIL" $(SCAN_DIR)/shift_untested.log \
+	  || (tail -30 $(SCAN_DIR)/shift_untested.log; echo "scan shift did not fail on a chain through the untested gate" >&2; exit 1)
+	@echo "scan shift fails on the copy with one clock gate's test enable tied low, as it must"
 
 # netlist of the placed design, for a scan shift run before routing
 $(SCAN_DIR)/placed.v: $(PLACE_DIR)/3_3_detail_place.odb scan/write_netlist.tcl

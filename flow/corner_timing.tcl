@@ -30,4 +30,17 @@ foreach command {
   puts $report "== $command\n$text"
   puts "== $command\n$text"
 }
+
+# clock gate enables
+# the gating checks are in the figures above; they are also reported apart, at every gate
+set enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+if {![llength $enables]} { error "corner timing: no clock gate enable" }
+foreach delay {max min} {
+  set path [lindex [find_timing_paths -path_delay $delay -to $enables -group_path_count 1] 0]
+  if {$path eq ""} { error "corner timing: no $delay path to a clock gate enable" }
+  set text [format "gate slack %s %.1f at %s, %d gates" $delay [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]] [llength $enables]]
+  puts $report $text
+  puts $text
+}
 close $report

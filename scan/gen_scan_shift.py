@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write the scan shift testbench and its run-time cell models, or a netlist with broken chains.
 
-Run from the repository root: python3 scan/gen_scan_shift.py testbench|models|mutate ...
+Run from the repository root: python3 scan/gen_scan_shift.py testbench|models|mutate|untest ...
 """
 
 import argparse
@@ -202,6 +202,35 @@ def mutate(arguments):
     print(f"mutate: chains {first} and {second} crossed and chain {cut} cut at position {position}")
 
 
+def untest(arguments):
+    # one clock gate's test enable is tied low, so that its flops take no clock edge while the
+    # chains shift unless the functional enable happens to be high
+    gate = re.compile(r"^\s*(ICG\w+)\s+(\\\S+|\w+)\s*\(")
+    se_pin = re.compile(r"\.SE\(([^()]*)\)")
+    lines = open(arguments.netlist).read().split("\n")
+    gates = []
+    current = None
+    for index, line in enumerate(lines):
+        match = gate.match(line)
+        if match:
+            current = match.group(2).lstrip("\\")
+        if current is not None:
+            pin = se_pin.search(line)
+            if pin:
+                gates.append((current, index, pin.group(1)))
+                current = None
+    if not gates:
+        stop(f"{arguments.netlist}: no clock gate with an SE pin")
+    chosen = [entry for entry in gates if re.search(arguments.gate, entry[0])]
+    if not chosen:
+        stop(f"{arguments.netlist}: no clock gate matches {arguments.gate}")
+    name, index, old = sorted(chosen)[0]
+    lines[index] = se_pin.sub(".SE(1'b0)", lines[index], count=1)
+    with open(arguments.output, "w") as output:
+        output.write("\n".join(lines))
+    print(f"untest: {name} SE {old} -> 1'b0, one of {len(gates)} clock gates")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -227,6 +256,12 @@ def main():
     command.add_argument("--position", type=int, default=300)
     command.add_argument("--output", required=True)
     command.set_defaults(run=mutate)
+
+    command = commands.add_parser("untest")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--gate", default=r"u_pool\.g_entry", help="pattern of the gate's instance name")
+    command.add_argument("--output", required=True)
+    command.set_defaults(run=untest)
 
     arguments = parser.parse_args()
     arguments.run(arguments)
