@@ -666,6 +666,20 @@ within 3% on each rail, with 1.5 mW for each context macro and 0.6 mW for each
 egress macro, which are estimates because the macros have no power model.
 Signals are routed on M1 to M7.
 
+Power
+-----
+
+Standard-cell power is the sum of sign-off's sequential, clock and
+combinational power on its workload, the testbench's workload run at full load
+at TT in the functional mode. It must stay at or below 63 mW. The target is 30%
+below the 90.3 mW of release 1.0 (run record "Power of release 1.0"), and the
+same record puts what the clock gates can save at about 28.6 mW, 24.8 mW of it
+in the pool entries, less about 0.8 mW for the gates themselves, so the
+expected 62.5 mW leaves little margin.
+The project's sign-off configuration holds the target as a goal. The macro
+part follows the macros' Liberty and the estimates of the power limits, not
+the workload, and the target leaves it out.
+
 Clocking
 --------
 
@@ -750,6 +764,53 @@ planned and realized offset of every endpoint at SS and FF, and its section
 writes that table from the final layout, and ``make signoff`` fails when the
 committed table differs from it.
 
+Clock gates
+~~~~~~~~~~~
+
+Two register groups hold their value for long stretches and have gated
+clocks. Each gate is the kit's integrated clock gate ``ICGx2_ASAP7_75t_L``
+behind the ``clock_gate`` wrapper. It latches the enable while the clock is
+low, so the gated clock cannot glitch, and its test enable is on ``scan_en``,
+so every gate is open while the chains shift.
+
+=================================== ============ ========= ==========================
+Registers                           Gates        Flops     Enable
+=================================== ============ ========= ==========================
+pool entry block, flag and octets   160, eight   65 each   the entry's load
+                                    an entry
+pool entry client, uncorrectable    the first    6         the entry's load
+flag                                block's
+counter                             96           16 each   an event, a clear or the
+                                                           reset
+=================================== ============ ========= ==========================
+
+The gates cover 12,056 of the 28,499 flops. The run record "Power of release
+1.0" gives the load share of every register group on the workload. A pool
+entry loads a superblock in 1.0% of the cycles, and a counter changes in fewer
+than one cycle in a thousand, and together they drew 28.6 mW of the 90.3 mW of
+standard-cell power of release 1.0. Every other enable of the design is worth
+under 1.4 mW, about 5 mW together over some 150 small groups, so those
+registers keep their hold multiplexers on the free clock.
+
+These stay ungated:
+
+- the stages of every synchronizer and reset synchronizer, which must sample
+  their input at every edge of their clock
+- the macro clock pins, which carry the skew schedule. The macros' Liberty
+  charges each clock edge whatever the enables, so a gate there would lower
+  the figure without a real saving.
+- the port registers. The slot input registers load whenever a slot is valid,
+  which at full load is every cycle, and a gate would move their clock against
+  the 30 ps band that the port budgets rest on.
+
+The tree runs through the gates, and the tree builder balances each gated
+branch against the free ones, so insertion delay, skew and the 30 ps band are
+measured at the register pins behind the gates. A gate sees its clock about
+120 ps before its registers at SS, which the enable paths from the pool's
+allocation logic and the counters' event flags take out of their cycle. The
+setup and hold checks at every gate's enable must be met in both modes at SS,
+TT and FF.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -816,3 +877,11 @@ inverted output, which is ``!SI`` for every D once ``SE`` is 1, and the shift
 mode holds ``scan_en`` at 1 by case analysis. The scan ports stand in the RTL from the start, with outputs
 tied low until the chains are stitched, so that the RTL, the abstract and the
 timing model agree.
+
+Every clock gate has its test enable on ``scan_en``, so in the shift mode every
+gate is open and every flop behind it shifts. Within a chain the flops behind
+one gate shift one after another, and the chain visits the gates and the free
+flops in a serpentine of their centres, because neighbours behind different
+gates would see the skew between two gated branches on every shift. The scan shift simulation runs
+through the gates, and it fails on a copy of the netlist with the test enable
+of one pool entry's gate tied low.

@@ -70,10 +70,21 @@ proc location {inst} {
   return [list $x $y]
 }
 
+# the clock net of a flop behind a clock gate, else the flop itself
+proc gate_key {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+  }
+  return [$inst getName]
+}
+
 proc serpentine {flops} {
   set count [llength $flops]
   if {$count == 0} { return {} }
-  set points [lmap inst $flops { list $inst {*}[location $inst] }]
+  set points [lmap inst $flops { list $inst {*}[location $inst] [gate_key $inst] }]
   set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
   set low [lindex $ys 0]
   set high [lindex $ys end]
@@ -85,9 +96,22 @@ proc serpentine {flops} {
     set band [expr {min($bands - 1, int(([lindex $point 2] - $low) / $height))}]
     lappend members($band) $point
   }
+  # within a band the flops behind one gate shift one after another, at the mean x of the gate's
+  # flops in that band, because neighbours behind different gates see the skew between two gated
+  # branches on every shift and each such pair needs hold buffers on its scan input
   for {set band 0} {$band < $bands} {incr band} {
+    set sums [dict create]
+    set sizes [dict create]
+    foreach point $members($band) {
+      dict incr sums [lindex $point 3] [lindex $point 1]
+      dict incr sizes [lindex $point 3]
+    }
+    set keyed [lmap point $members($band) {
+      set group [lindex $point 3]
+      list [lindex $point 0] [expr {[dict get $sums $group] / [dict get $sizes $group]}] [lindex $point 1]
+    }]
     set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
-    foreach point [lsort -integer $direction -index 1 $members($band)] {
+    foreach point [lsort -integer $direction -index 1 [lsort -integer $direction -index 2 $keyed]] {
       lappend order [lindex $point 0]
     }
   }

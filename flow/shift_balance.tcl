@@ -79,6 +79,17 @@ proc legalize {} {
   foreach inst $::placed { $inst setPlacementStatus PLACED }
 }
 
+# the muxes as built
+# a repair before this stage may have sized a mux down (one went to LVT and ran its domain 27 ps
+# late), and the balance can only delay a domain, so every mux gets the cell of the floorplan again
+foreach port $mux_clock_ports {
+  set mux [first_logic [[$block findBTerm $port] getNet]]
+  if {[[$mux getMaster] getName] ne $mux_clock_cell} {
+    puts "shift balance: mux [$mux getName] of $port back from [[$mux getMaster] getName] to $mux_clock_cell"
+    $mux swapMaster [[ord::get_db] findMaster $mux_clock_cell]
+  }
+}
+
 set scan_nets [tree_nets [[$block findBTerm scan_clk] getNet]]
 set domains {}
 foreach port $shift_balanced_clocks {
