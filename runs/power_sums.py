@@ -52,7 +52,7 @@ for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | r
     name = match.group(2).lstrip("\\")
     cells[name] = match.group(1)
     pins[name] = {pin: net.strip().lstrip("\\") for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+ |[^()\s]+)\s*\)", match.group(3))}
-outputs = {"Y", "QN", "CON", "SN", "H", "L", "rd_out"}
+outputs = {"Y", "QN", "CON", "SN", "H", "L", "GCLK", "rd_out"}
 driver = {}
 members = collections.defaultdict(list)
 for name, connections in pins.items():
@@ -231,6 +231,8 @@ def report(keys):
     for key in keys:
         entry = detail[key]
         flops = entry["flops"]
+        if not flops:
+            continue
         print("%-40s %6d %7d %7d %7d %8.3f %7s %10.3f %10.3f %8.3f" % (
             key, len(flops), len(entry["enabled"]), len(entry["shares"]), len(set(entry["enables"])), sum(entry["toggles"]) / len(flops),
             "%.3f" % (sum(entry["shares"]) / len(entry["shares"])) if entry["shares"] else "-",
