@@ -642,6 +642,8 @@ die                       the core with a margin of 2.16 um on each side:
                           266.058 x 205.740 um
 placed utilization        65.0% after the clock tree and its repairs
                           (cells, taps and macros over the core)
+release 1.1               the same core and die, which the gated netlist
+                          fills to 58.5% at synthesis
 ========================= ==================================================
 
 Data flows from west to east. The ten context macros stand in four columns
@@ -678,7 +680,10 @@ in the pool entries, less about 0.8 mW for the gates themselves, so the
 expected 62.5 mW leaves little margin.
 The project's sign-off configuration holds the target as a goal. The macro
 part follows the macros' Liberty and the estimates of the power limits, not
-the workload, and the target leaves it out.
+the workload, and the target leaves it out. Release 1.1 measured 66.1 mW
+(run route-r13), 26.8% below release 1.0, so the target is missed by 3.1 mW
+and stands in the pending list. The record's section "Release 1.1" gives the
+causes and what is left to gate.
 
 Clocking
 --------
@@ -780,11 +785,11 @@ pool entry block, flag and octets   160, eight   65 each   the entry's load
                                     an entry
 pool entry client, uncorrectable    the first    6         the entry's load
 flag                                block's
-counter                             96           16 each   an event, a clear or the
-                                                           reset
+counter, four a client, one for     97           16 each   an event, a clear or the
+the lane                                                   reset
 =================================== ============ ========= ==========================
 
-The gates cover 12,056 of the 28,499 flops. The run record "Power of release
+The 257 gates cover 12,072 of the 28,499 flops. The run record "Power of release
 1.0" gives the load share of every register group on the workload. A pool
 entry loads a superblock in 1.0% of the cycles, and a counter changes in fewer
 than one cycle in a thousand, and together they drew 28.6 mW of the 90.3 mW of
@@ -879,9 +884,13 @@ tied low until the chains are stitched, so that the RTL, the abstract and the
 timing model agree.
 
 Every clock gate has its test enable on ``scan_en``, so in the shift mode every
-gate is open and every flop behind it shifts. Within a chain the flops behind
-one gate shift one after another, and the chain visits the gates and the free
-flops in a serpentine of their centres, because neighbours behind different
-gates would see the skew between two gated branches on every shift. The scan shift simulation runs
+gate is open and every flop behind it shifts. Within each band of a chain's
+serpentine the flops behind one gate shift one after another, placed at the
+mean position of that gate's flops in the band, because neighbours behind
+different gates see the skew between two gated branches on every shift. Each
+such pair took hold buffers at its scan input (15,818 at the pool entries in
+run route-r12), and a chain that took each gate's flops together across the
+whole die made the scan wires so long that global routing read a slew of
+807 ps at a scan input (run record "Clock gates and spare cells"). The scan shift simulation runs
 through the gates, and it fails on a copy of the netlist with the test enable
 of one pool entry's gate tied low.

@@ -160,7 +160,7 @@ clock_gate wrapper, where the enables are plain:
   block, the first also clocking the client and uncorrectable flag (160
   gates, 10,520 flops)
 - counters: one gate for each 16-bit counter, opened by an event, a clear or
-  the reset, which the RTL gives as an enable (96 gates, 1,536 flops, up to
+  the reset, which the RTL gives as an enable (97 gates, 1,552 flops, up to
   3.8 mW)
 
 The rest stay on the free clock. The current and rest flags, the channels,
@@ -175,7 +175,7 @@ Standard cells                          mW
 release 1.0                             90.27
 pool entry load                         -24.76
 counters                                -3.8
-gates, 256 at about 3 uW                +0.8
+gates, 257 at about 3 uW                +0.8
 expected for release 1.1                62.5
 target, 30% below release 1.0           63.2
 ======================================  ========
@@ -204,19 +204,70 @@ fewer edges are charged, which is no real saving.
 Release 1.1
 -----------
 
-==========================  ============  ================
-Figure (mW)                 Release 1.0   Release 1.1
-==========================  ============  ================
-sequential                  52.04         not yet measured
-clock                       21.40         not yet measured
-combinational               16.82         not yet measured
-standard cells              90.27         not yet measured
-leakage                     4.91          not yet measured
-macros                      214.47        not yet measured
-power                       304.73        not yet measured
-==========================  ============  ================
+Release 1.1 is run route-r13. Its power comes from the power check of its
+whole sign-off run, build/signoff/whole_r13, on the same workload (the locked
+testbench's workload run, 26,465 core cycles at TT in the functional mode),
+and every figure below but the totals was summed by ``runs/power_sums.py``
+from that run and the routed netlist of route-r13. Route-r12, the first gated
+layout, gave 65.81 mW of standard-cell power in its own power check.
 
-Release 1.0 is build/signoff/whole_r11.
+=================================  ==============  ==============
+Figure                             Release 1.0     Release 1.1
+=================================  ==============  ==============
+sequential                         52.04 mW        33.50 mW
+clock                              21.40 mW        15.49 mW
+combinational                      16.82 mW        17.06 mW
+standard cells                     90.27 mW        66.05 mW
+leakage of the standard cells      0.52 mW         0.63 mW
+macros, Liberty and estimates      214.47 mW       214.47 mW
+power                              304.73 mW       280.52 mW
+standard cells, count              177,428         162,552
+standard cells, area               25,306.5 um2    24,359.6 um2
+cells in sign-off's clock group    768             3,126
+clock gates                        none            257
+flops behind the gates             none            12,072
+spare gates and ties               none            1,716
+=================================  ==============  ==============
+
+Release 1.0 is build/signoff/whole_r11 and route-r11, release 1.1
+build/signoff/whole_r13 and route-r13. The cell area is the clock report's,
+and the clock group counts the tree's buffers, the clock muxes, the gates and
+the buffers that hold the scan clock back in the shift mode.
+
+Standard-cell power fell by 24.2 mW, 26.8%, against the target of 30% (63
+mW), which is missed by 3.1 mW. The expected 28.6 mW was not reached for
+three reasons:
+
+- A gated flop keeps drawing internal power on every toggle of its data
+  input. The pool entries' D pins follow the superblock bus in every cycle,
+  so their 10,520 flops still take 2.66 mW with their clock stopped.
+- The clock group fell by 5.9 mW, not by the 7.8 mW of leaves that the
+  record credited to the gated flops, because the tree above the gates still
+  runs and the gated branches brought buffers of their own (3,126 cells in
+  the clock group against 768).
+- Combinational power did not fall (17.06 against 16.82 mW), although 17,234
+  fewer combinational cells remain. The hold multiplexers that went served
+  flops that loaded in 1% of the cycles, so their outputs seldom switched.
+
+=========================  ==========  ==========  ==========  ==========
+Unit (mW)                  Sequential  Clock       Combinat.   Total
+=========================  ==========  ==========  ==========  ==========
+lane                       16.95       0.00        7.97        24.92
+pool                       6.37        0.10        1.49        7.96
+egress                     8.83        0.00        0.92        9.75
+register engine            1.33        0.05        0.08        1.46
+clock tree and resets      0.01        15.34       0.02        15.36
+repair, hold and port      0.00        0.00        6.59        6.59
+buffers
+=========================  ==========  ==========  ==========  ==========
+
+The pool fell from 23.39 to 7.96 mW and the register engine from 4.15 to 1.46
+mW, the gated groups. What is left to gate sits in about 250 small enables
+(pool channels, current and rest flags, packers, write pointers, lane context
+and configuration), 4.69 mW by the same estimate, which would bring the
+standard cells to about 61.4 mW. The lane pipeline, 12.65 mW of sequential
+and 3.19 mW of leaf power, loads in nearly every cycle and has no enable to
+gate.
 
 Not determined
 --------------
@@ -228,6 +279,6 @@ Not determined
   the RTL could recover at most their 3.8 mW of sequential and leaf power.
 - 835 of the 13,880 enabled flops could not be traced, because the term that
   holds them has more than one other input. They are left out of the saving.
-- The gates' own power, the tree built below them and the timing of their
-  enables are estimates until release 1.1 is laid out and signed off.
+- The gates' own power and the tree built below them were estimates in the
+  plan. Release 1.1 measures them, as above.
 - Glitch power is left out of sign-off's figures, as its note says.
