@@ -38,6 +38,30 @@ verdict line reads:
 The block is signed off. The pending list is empty. The estimates and known
 limits that stand are listed in the integration notes and in the README.
 
+Release 1.1
+-----------
+
+Release 1.1 is the routed layout of run route-r13, built by the flow of
+commit c8018be from the RTL of commit a08d4fd, with the hand-off views that
+``make views`` writes from it. A CI run of commit 52b606a on a clean clone
+rebuilt its DEF bit for bit. It keeps the die, pins and pin order of release
+1.0, gates the clocks of the pool entries' superblock store and of the
+counters (section "Clock gates") and carries spare gates for metal-only
+fixes. The RTL change of commit a08d4fd rests on the run record "Power of
+release 1.0". It rests on the whole sign-off run of route-r13 (run record
+"Whole sign-off run", section "Route-r13"), whose verdict line reads:
+
+::
+
+    SIGNOFF FAIL gfpt_demap (not signed off): 26 passed; failed: rtl; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release 1.1 is not signed off. Sign-off's rtl check stopped with an error
+while it read the RTL, which now instantiates the kit's clock gate cell, and
+compared nothing; it passed on release 1.0's RTL, and the cause was not
+traced. The equivalence check of the final netlist with the RTL passed on
+route-r13 and stands in. The standard-cell power goal is missed (section
+"Power") and stands in the pending list. Every other check passed.
+
 RTL freeze
 ----------
 

@@ -1,6 +1,54 @@
 Whole sign-off run
 ==================
 
+Route-r13
+---------
+
+The whole sign-off run (``signoff run signoff/gfpt_demap.toml -j 4 --record``)
+judged the routed layout of run route-r13, release 1.1, built by the flow of
+commit c8018be, in both modes at SS, TT and FF. Its pending list held one row,
+the standard-cell power goal. It took 3 h 2 min (10,945 s to its last
+check), with a CI run of commit 52b606a beside it for 52 minutes. It wrote
+runs/signoff.csv.
+
+::
+
+    ERROR rtl          0 of 1 items passed, 547 s
+            error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; read_verilog: yosys exited with 1: rtl/decode_65b.sv:26: ERROR: syntax error, unexpected TOK_ID
+    PASS  slack        36 of 36 items passed, 5113 s
+    PASS  power        8 of 8 items passed, 5295 s
+    PASS  ir           2 of 2 items passed, 5986 s
+    PASS  drc          3 of 3 items passed, 7806 s
+    PASS  routing      5 of 5 items passed, 10945 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    figures: ... power_mw=280.52 period_ns=0.709 setup_slack_ns=0.004448 hold_slack_ns=0.005579 ...
+    SIGNOFF FAIL gfpt_demap (not signed off): 26 passed; failed: rtl; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ==================================  ==================================
+Figure                      flow, one corner a session          sign-off
+==========================  ==================================  ==================================
+setup slack, func, SS       +8.4 ps                             +4.4 ps (in_data[92])
+setup slack, func, TT       +73.1 ps                            +70.6 ps
+setup slack, func, FF       +106.9 ps                           +102.2 ps
+hold slack, func, SS/TT/FF  +31.0, +17.4, +10.1 ps              +30.5, +17.2, +9.6 ps
+hold, shift, SS/TT/FF       +17.1, +13.6, +5.2 ps               +17.6, +12.3, +5.6 ps
+gate enables, setup SS      +54.2 ps                            +67.4 ps, 257 gates
+gate enables, hold FF       +61.3 ps                            +59.8 ps, 257 gates
+IR drop                     not run                             2.53% VDD, 2.34% VSS (limit 3%)
+standard-cell power         not run                             66.05 mW (goal 63, pending)
+total power                 not run                             280.5 mW
+==========================  ==================================  ==================================
+
+The sign-off slack figures are the worst of each mode and corner in the
+run's timing reports, and the gate figures the worst of the 257 gate enables
+in its timing tables. The route-r12 run before it, of the first gated layout,
+was stopped after its power check, which read 65.81 mW of standard-cell
+power; its lock, design, size, structure, placement, bench, equiv,
+crossings, grid, lvs, coverage, macros, parasitics, slack, corners and power
+checks had passed.
+
+Checks that passed: lock, size, design, structure, placement, grid, lvs, bench, equiv, crossings, coverage, macros, electrical, parasitics, slack, corners, power, gatesim, ir, drc, mutants, exceptions, clocks, constrained, sdc, routing. Open: goals (the standard-cell power goal, pending). Failed: rtl, which stopped with an error while it read the RTL and compared nothing; its cause was not traced. Not applicable: rebuilt, frozen, antenna, levels, faults, record.
+
 Route-r11
 ---------
 
