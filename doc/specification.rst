@@ -35,7 +35,7 @@ verdict line reads:
 
     SIGNOFF PASS gfpt_demap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The block is signed off. The pending list is empty. The estimates and known
+Release 1.0 is signed off, with an empty pending list. The estimates and known
 limits that stand are listed in the integration notes and in the README.
 
 Release 1.1

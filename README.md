@@ -27,7 +27,7 @@ and resets on the east edge, the management, status and scan ports on the south
 edge, and the core clock and reset on the north edge. The routed layout with
 its wires is shown in doc/layout_route.png for reference.
 
-**Release 1.1. Release 1.1 is not signed off.** Release 1.1 is the routed layout of run
+**Release 1.1 is not signed off.** Release 1.1 is the routed layout of run
 route-r13 with its hand-off views. It takes release 1.0's place in the chip
 without a change at the chip's level: the die, the pins and their order are
 those of release 1.0, which `make drop-in-check` holds to a committed pin
