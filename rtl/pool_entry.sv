@@ -16,7 +16,7 @@ module pool_entry (
 );
 
   // block b is {flag, eight octets}, bit b of current and rest
-  logic [64:0] blocks [8];
+  logic [7:0][64:0] blocks;
   logic [7:0]  current;
   logic [7:0]  rest;
   logic [7:0]  next_current;
@@ -35,9 +35,14 @@ module pool_entry (
       .gated_clk   (block_clk[b])
     );
 
+    // one register for each gate, because an array written on eight clocks reads as a memory
+    logic [64:0] stored;
+
     always_ff @(posedge block_clk[b]) begin
-      blocks[b] <= {load_flags[7-b], load_data[511-64*b -: 64]};
+      stored <= {load_flags[7-b], load_data[511-64*b -: 64]};
     end
+
+    assign blocks[b] = stored;
   end
 
   always_ff @(posedge block_clk[0]) begin
