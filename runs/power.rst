@@ -269,6 +269,201 @@ standard cells to about 61.4 mW. The lane pipeline, 12.65 mW of sequential
 and 3.19 mW of leaf power, loads in nearly every cycle and has no enable to
 gate.
 
+Superblock path and small enables
+---------------------------------
+
+The lane hands each completed superblock through three registers to the
+pool: the block register beside the write-back bank (block_data and
+block_client), the syndrome stage (out_sb, out_syndrome, out_client) and the
+correction stage (sb_data, sb_flags, sb_client). None of them has a load
+enable in the RTL, so each loads the assembler's output in every cycle,
+although a superblock completes in about one cycle in four under full load
+and in 0.209 of the cycles of sign-off's workload. Every figure below was
+generated from route-r13's sign-off run and routed netlist by
+
+::
+
+    python3 runs/power_sums.py --run build/signoff/whole_r13 \
+        --netlist build/final/gfpt_demap.v --superblock
+
+where build is the build folder of route-r13. The option prints the figures
+of the run without options first, unchanged. It stops with an error, never
+with a zero, where a register group of the path, a stage's valid register, a
+stage's logic or the gated pool entries are missing, or where a group has
+another count of flops than the RTL gives. On a copy of the netlist with
+out_sb renamed it stopped with "0 flops of out_sb, expected 520".
+
+==========  =============  =====  =======  ======  ==========  =====
+Stage       Register       Flops  Toggles  Valid   Sequential  Clock
+                                           share               leaf
+==========  =============  =====  =======  ======  ==========  =====
+block       block_data     536    0.274    0.209   1.513       0.352
+block       block_client   5      0.351    0.209   0.013       0.003
+syndrome    out_sb         520    0.277    0.209   1.352       0.335
+syndrome    out_syndrome   16     0.430    0.209   0.052       0.011
+syndrome    out_client     5      0.351    0.209   0.014       0.003
+correction  sb_data        512    0.277    0.209   1.363       0.330
+correction  sb_flags       8      0.251    0.209   0.019       0.005
+correction  sb_client      5      0.351    0.209   0.014       0.003
+==========  =============  =====  =======  ======  ==========  =====
+
+Route-r13, build/signoff/whole_r13. Toggles are those of the flops' outputs
+per core_clk cycle, as in the load-share table. The valid share is the static
+probability of the stage's valid flop (block_valid, u_syndrome.out_valid,
+u_correct.sb_valid in the netlist). Power in mW, clock leaf shared among the
+clock pins of each leaf buffer as before. The data toggle in more cycles than
+carry a superblock, because the assembler's output changes in every cycle.
+
+====================================  =====  =======  ========  =========  =====
+Logic                                 Cells  Toggles  Internal  Switching  Total
+====================================  =====  =======  ========  =========  =====
+syndrome stage (sb_syndrome)          2,263  0.356    0.567     1.116      1.688
+correction (sb_correct)               2,733  0.064    0.195     0.205      0.408
+superblock bus repeaters              1,147  0.270    0.292     1.437      1.733
+====================================  =====  =======  ========  =========  =====
+
+Route-r13, build/signoff/whole_r13. Toggles are the mean over the cells'
+outputs, power in mW. Synthesis kept the name of no combinational cell of
+sb_syndrome or sb_correct, and the neighbour rule tells only units apart (it
+puts 4,904 of these cells in the lane, 109 in the pool, and 1,130 are repair
+buffers by name). The cells were therefore assigned by cone: a cell belongs
+to a module if it lies in the input cone of the module's flops and each of
+its outputs reaches only that cone or those flops' D pins. Of the two cones,
+46 and 8 cells also drive other logic and are left out. The repeaters are the
+buffers and inverters driven by an sb_data flop or by such a cell. The
+correction logic is quiet because the syndrome is zero for nearly every
+superblock.
+
+Each stage's data register can be held between superblocks by one gate
+whose enable is the stage's own registered valid: the block register on
+as_valid and as_complete, the syndrome stage on block_valid and the
+correction stage on syndrome_valid. The valid flops and the corrected and
+uncorrectable flags stay on the free clock. A gated flop's sequential power
+is taken to fall to its load share plus the internal power of its D pin,
+which keeps toggling, and its leaf power to the load share. The logic
+downstream of a held stage switches only in the cycles in which the stage
+loads, so its power and the D pins of the next stage are taken times that
+share, and a gate costs 3 uW.
+
+The D-pin figure comes from the pool entries. Their 10,520 gated flops take
+2.665 mW with their clocks stopped, while their D pins toggle 0.277 times a
+cycle, so a D toggle costs 2.665 mW / (10,520 x 0.277 / 709 ps) = 0.649 fJ.
+Leakage and the entries' own loads are in that figure, so it errs high. The
+same D pins follow the superblock bus, so holding the correction stage also
+holds them.
+
+=====================  =====  ==========  =====  =====  =====  ==========  =====  ======
+Stage                  Load   Sequential  After  Leaf   After  Downstream  After  Saving
+                       share
+=====================  =====  ==========  =====  =====  =====  ==========  =====  ======
+block                  0.212  1.526       0.459  0.355  0.075  1.688       0.358  2.674
+syndrome               0.209  1.418       0.326  0.349  0.073  0.408       0.085  1.689
+correction             0.209  1.396       0.319  0.339  0.071  1.733       0.362  2.712
+pool entry D pins      0.209  2.665       0.557                                   2.108
+total                                                                             9.18
+=====================  =====  ==========  =====  =====  =====  ==========  =====  ======
+
+Route-r13, build/signoff/whole_r13. Power in mW, savings net of one gate for
+each stage. Downstream of the block register is the syndrome stage's logic,
+of the syndrome stage the correction logic, and of the correction stage the
+repeaters. The block gate also opens for a superblock that is then
+discarded, so it is charged 0.212, the lower of the shares of as_valid and
+as_complete, which bounds it from above. The model assumes that a load
+switches the logic as much as an average cycle does now. A pool entry load
+changes 0.352 of the stored bits, more than the 0.27 to 0.28 toggles of the
+path's data now. Scaled by that instead, the path saves 8.80 mW. The pool's
+pad-block compare, which reads sb_data, is not counted.
+
+The small enables of the "Clock gates for release 1.1" table need one gate
+for each RTL register group that shares an enable. Their enables in the RTL
+are these:
+
+- pool entry: current and rest load on load or advance
+- pool channel: the block register (block, block_last, block_uncorrectable,
+  block_client) on take, selected and busy on an assignment, a kill or the
+  last take, block_valid and block_half on take or the half
+- packer: carry on accept, carry_count on accept or a clear, skip and
+  in_superblock on a group or a clear, fill_kept on request and complete
+- client egress: write_pointer on write and complete, or its clear
+- lane context: tail[c] on read_taken[c], fresh[c] on fresh_set[c] or
+  read_taken[c], bank_stored and last_word in every cycle
+- register engine: the configuration of client c (client_enable, client_lane,
+  upi) on an accepted write to c, the command (cmd_write, cmd_addr,
+  cmd_wdata) when a request is taken, the access results (rdata, clear
+  flags) in the access state
+
+==============================  =====  =========  ======  =====  ======  ========  ========
+Registers                       Gates  Flops a    Traced  Load   Saving  Saving a  Decision
+                                       gate               share          gate, uW
+==============================  =====  =========  ======  =====  ======  ========  ========
+pool entry current and rest     20     16         160     0.112  0.368   18.4      gate
+pool channel block register     6      72         137     0.296  0.264   44.0      gate
+pool channel selection          6      21         123     0.073  0.278   46.3      gate
+pool channel block state        6      2          0       n/a    n/a     n/a       no
+packer carry                    24     27         586     0.137  1.217   50.7      gate
+packer carry count              24     2          22      0.183  0.042   1.7       no
+packer superblock state         24     2          21      0.188  0.041   1.7       no
+packer fill                     24     1          15      0.137  0.030   1.3       no
+egress write pointer            24     8          191     0.136  0.398   16.6      gate
+lane context tail               24     24         576     0.038  1.273   43.0      gate
+lane context fresh              24     1          24      0.038  0.054   2.3       no
+lane context bank               none   1,261      147     1.000  0.000   n/a       no
+configuration                   24     10         216     0.003  0.515   21.5      gate
+command                         1      21         21      0.008  0.049   49.2      gate
+access results                  1      46         32      0.008  0.077   76.9      gate
+gated                           130                              3.81
+==============================  =====  =========  ======  =====  ======  ========  ========
+
+Route-r13, build/signoff/whole_r13. The saving is that of the earlier table's
+rule, sequential and leaf power of the traced flops times one minus the load
+share, in mW. The saving a gate is net of the D pins that stay, which is
+known only for the tail stores: once gated, their D pins follow in_tail,
+which toggles 0.457 times a cycle, and keep 0.241 mW. The total is net of
+the D pins and of the gates. Route-r13 traces fewer channel flops than
+route-r11 (260 of 570 against 489), so the channel savings are lower than
+in the earlier table.
+
+A group is gated where a gate saves at least five times its cost (15 uW).
+The pool entry's current and rest flags and the write pointer pass with
+little margin (18.4 and 16.6 uW). The others stay on the free clock:
+
+- pool channel block state: its two flops load in about every other cycle
+  while the channel is busy, and no share was traced
+- packer carry count, superblock state and fill: one or two flops a client,
+  under 2 uW a gate
+- lane context fresh: one flop a client, 2.3 uW a gate
+- lane context bank (bank_stored and last_word): they load in every cycle
+  (share 1.000), so a gate saves nothing
+
+======================================  ========
+Standard cells                          mW
+======================================  ========
+route-r13                               66.05
+superblock path, 3 gates                -7.07
+pool entry D pins behind the held bus   -2.11
+small enables, 130 gates                -3.81
+expected                                53.06
+goal                                    63
+======================================  ========
+
+Route-r13, build/signoff/whole_r13. With loads that change 0.352 of the bits,
+the expected figure is 53.44 mW. Release 1.1 fell 4.4 mW short of its own
+estimate, chiefly through the D pins, which are counted here, and the buffers
+that the gated branches brought, which are not. A shortfall of that size
+would still leave the standard cells below the goal.
+
+The RTL of release 1.1's second gating round follows this table with two
+changes. The write pointer stays on the free clock, because its enable (write
+and complete) is the end of the packer's word logic, and a gate must see its
+enable earlier than its flops see their D, by the delay of the leaves below
+it. The configuration registers of every client share one gate, opened by the
+reset or an accepted write, in place of one gate a client. With the write
+pointer left out, the expected figure is about 53.5 mW.
+
+Not determined: the load share of the untraced flops of the small enables
+(they add nothing to the saving), the D-pin power that stays for every group
+but the tail stores, and the pad-block compare. No gate was written or simulated for this estimate.
+
 Not determined
 --------------
 

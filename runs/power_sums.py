@@ -8,6 +8,7 @@ parser.add_argument("--run", required=True, help="sign-off output folder, with p
 parser.add_argument("--netlist", required=True, help="routed Verilog netlist of the same layout")
 parser.add_argument("--limits", default="signoff/gfpt_demap.limits.toml")
 parser.add_argument("--registers", action="store_true", help="also list every register group")
+parser.add_argument("--superblock", action="store_true", help="also sum the lane's superblock path and the small enables")
 arguments = parser.parse_args()
 
 # per-instance power and sign-off's own grouping
@@ -246,3 +247,252 @@ print("saving %.2f mW with %d enables, standard cells %.2f mW after gating" % (s
 if arguments.registers:
     print("\nregister group")
     report(sorted(key for key in detail if key not in {kind for kind, expression, test in kinds}))
+
+if arguments.superblock:
+    def fail(message):
+        raise SystemExit("power_sums.py: --superblock: " + message)
+
+    def rate(pin):
+        if pin not in activity:
+            fail("no activity for " + pin)
+        return activity[pin]
+
+    core_period = periods.get("core_clk") or fail("no core_clk in power/clocks.log")
+    lanes = sorted({int(re.match(r"g_lane\[(\d+)\]\.u_lane\.block_valid\$", name).group(1))
+                    for name in cells if re.match(r"g_lane\[\d+\]\.u_lane\.block_valid\$", name)})
+    if not lanes:
+        fail("no block_valid register in the netlist")
+
+    # stages of the superblock path: valid register and data registers with their RTL widths
+    stages = [
+        ("block", r"u_lane\.block_valid\$", [("block_data", r"u_lane\.block_data\[", 536), ("block_client", r"u_lane\.block_client\[", 5)]),
+        ("syndrome", r"u_lane\.u_syndrome\.out_valid\$", [("out_sb", r"u_lane\.u_syndrome\.out_sb\[", 520),
+                                                          ("out_syndrome", r"u_lane\.u_syndrome\.out_syndrome\[", 16),
+                                                          ("out_client", r"u_lane\.u_syndrome\.out_client\[", 5)]),
+        ("correction", r"u_lane\.u_correct\.sb_valid\$", [("sb_data", r"u_lane\.u_correct\.sb_data\[", 512),
+                                                          ("sb_flags", r"u_lane\.u_correct\.sb_flags\[", 8),
+                                                          ("sb_client", r"u_lane\.u_correct\.sb_client\[", 5)]),
+    ]
+    flops = [name for name, cell in cells.items() if group_of.get(name) == "sequential" and not cell.startswith("fakeregfile")]
+
+    def matching(expression):
+        return [name for name in flops if re.match(r"g_lane\[\d+\]\." + expression, name)]
+
+    def toggles(names, pin):
+        if not names:
+            fail("no flops to read " + pin + " on")
+        return sum(rate(name + "." + pin)[0] * core_period for name in names) / len(names)
+
+    share = {}
+    registers = {}
+    print("\nsuperblock path registers, %d lane(s), toggles per core_clk cycle, power (mW)" % len(lanes))
+    print("%-14s %-14s %6s %8s %7s %10s %10s" % ("stage", "register", "flops", "toggles", "valid", "sequential", "clock leaf"))
+    for stage, valid_expression, groups in stages:
+        valid = matching(valid_expression)
+        if len(valid) != len(lanes):
+            fail("%d valid registers of the %s stage for %d lane(s)" % (len(valid), stage, len(lanes)))
+        share[stage] = sum(1.0 - rate(name + ".QN")[1] for name in valid) / len(valid)
+        registers[stage] = []
+        for register, expression, width in groups:
+            names = matching(expression)
+            if len(names) != width * len(lanes):
+                fail("%d flops of %s, expected %d" % (len(names), register, width * len(lanes)))
+            registers[stage] += names
+            print("%-14s %-14s %6d %8.3f %7.3f %10.3f %10.3f" % (stage, register, len(names), toggles(names, "QN"), share[stage],
+                  sum(power[name][4] for name in names), sum(leaf_share.get(name, 0.0) for name in names)))
+
+    # block gate enable: as_valid and as_complete open it also for a superblock that is then discarded
+    def lane_share(expression):
+        names = matching(expression)
+        if len(names) != len(lanes):
+            fail("%d flops of %s for %d lane(s)" % (len(names), expression, len(lanes)))
+        return sum(1.0 - rate(name + ".QN")[1] for name in names) / len(names)
+
+    opening = min(lane_share(r"u_lane\.as_valid\$"), lane_share(r"u_lane\.as_complete\$"))
+    print("block gate open at most %.3f of cycles (the lower of as_valid's and as_complete's share)" % opening)
+
+    # combinational cells, by name where synthesis kept it, else every cell whose outputs reach only the module's flops
+    loads = collections.defaultdict(list)
+    for name, connections in pins.items():
+        for pin, net in connections.items():
+            if pin not in outputs:
+                loads[net].append((name, pin))
+
+    def output_nets(name):
+        return [net for pin, net in pins[name].items() if pin in outputs]
+
+    def combinational(name):
+        return group_of.get(name) == "combinational" and name in power and not re.match(r"(FILLER|TAPCELL|DECAP)", cells[name])
+
+    logic = {}
+    for module, stage in (("u_syndrome", "syndrome"), ("u_correct", "correction")):
+        roots = set(matching(r"u_lane\.%s\." % module))
+        by_name = {name for name in cells if combinational(name) and re.match(r"g_lane\[\d+\]\.u_lane\.%s\." % module, name)}
+        cone = set()
+        nets = [pins[name]["D"] for name in roots]
+        while nets:
+            net = nets.pop()
+            name = driver.get(net, (None,))[0]
+            if name is None or name in cone or not combinational(name):
+                continue
+            cone.add(name)
+            nets += [net for pin, net in pins[name].items() if pin not in outputs]
+        traced = len(cone)
+        shared = True
+        while shared:
+            shared = {name for name in cone for net in output_nets(name) for other, pin in loads[net]
+                      if other not in cone and not (other in roots and pin == "D")}
+            cone -= shared
+        if not cone | by_name:
+            fail("no combinational cells in the input cone of " + module)
+        logic[stage] = (by_name, cone - by_name)
+        print("%s input cone %d cells, %d of them also drive other logic and are left out" % (module, traced, traced - len(cone)))
+
+    # repeaters of the superblock bus, from the sb_data flops through buffers and inverters
+    repeaters = set()
+    nets = [pins[name]["QN"] for name in matching(r"u_lane\.u_correct\.sb_data\[")]
+    while nets:
+        net = nets.pop()
+        for name, pin in loads[net]:
+            if name not in repeaters and combinational(name) and cells[name].startswith(("BUF", "INV", "HB")):
+                repeaters.add(name)
+                nets += output_nets(name)
+    if not repeaters:
+        fail("no repeaters on the sb_data outputs")
+
+    def cell_toggles(names):
+        return sum(rate(name + "." + pin)[0] * core_period for name in names for pin in pins[name] if pin in outputs) / \
+            sum(1 for name in names for pin in pins[name] if pin in outputs)
+
+    print("\nsuperblock path logic, cells by name and by cone, output toggles per cycle, power (mW)")
+    print("%-28s %7s %7s %8s %9s %10s %8s" % ("", "named", "cone", "toggles", "internal", "switching", "total"))
+    downstream = {}
+    rows = [("syndrome trees (sb_syndrome)", "block", logic["syndrome"]),
+            ("correction (sb_correct)", "syndrome", logic["correction"]),
+            ("superblock bus repeaters", "correction", (set(), repeaters))]
+    for label, upstream, (by_name, by_cone) in rows:
+        names = by_name | by_cone
+        figures = [sum(power[name][index] for name in names) for index in (1, 2, 4)]
+        downstream[upstream] = figures[2]
+        print("%-28s %7d %7d %8.3f %9.3f %10.3f %8.3f" % (label, len(by_name), len(by_cone), cell_toggles(names), *figures))
+    assigned = collections.Counter(named.get(name) for label, upstream, (by_name, by_cone) in rows for name in by_name | by_cone)
+    print("unit of these cells by the neighbour rule: " + ", ".join("%s %d" % item for item in sorted(assigned.items(), key=str)))
+
+    # D-pin power of a stopped flop, from the gated pool entries whose D pins follow the bus
+    stopped = [name for name in flops if re.match(r"g_lane\[\d+\]\.u_pool\.g_entry\[\d+\]\.u_entry\.(blocks|client|uncorrectable)", name)]
+    if not stopped:
+        fail("no gated pool entry flops")
+    stopped_power = sum(power[name][4] for name in stopped)
+    stopped_rate = sum(rate(name + ".D")[0] for name in stopped)
+    per_toggle = stopped_power * 1e-3 / stopped_rate
+    print("\npool entry flops behind gates %d, power %.3f mW, D toggles %.3f per cycle, %.3f fJ per D toggle"
+          % (len(stopped), stopped_power, stopped_rate * core_period / len(stopped), per_toggle * 1e15))
+
+    # bits that a load changes, from the entries' own loads (gated clock pulses) and output toggles
+    changed = sum(rate(name + ".QN")[0] for name in stopped) / sum(rate(name + ".CLK")[0] / 2.0 for name in stopped)
+    print("a pool entry load changes %.3f of the bits" % changed)
+
+    # gating each stage on its own registered valid, one gate a stage; the block gate opens on as_valid and
+    # as_complete, so it is charged the higher share
+    gate_cost = 0.003
+    loads = {"block": max(opening, share["block"]), "syndrome": share["block"], "correction": share["syndrome"]}
+    scales = {"share": dict(loads),
+              "changed": {stage: min(1.0, loads[stage] * changed / toggles(registers[stage], "QN")) for stage in loads}}
+
+    def stage_figures(stage, model):
+        scale = scales[model]
+        feeding = {"block": 1.0, "syndrome": scale["block"], "correction": scale["syndrome"]}[stage]
+        names = registers[stage]
+        sequential = sum(power[name][4] for name in names)
+        after = sequential * loads[stage] + per_toggle * sum(rate(name + ".D")[0] for name in names) * feeding * 1e3
+        leaf = sum(leaf_share.get(name, 0.0) for name in names)
+        below = downstream[stage]
+        saving = sequential - after + leaf * (1.0 - loads[stage]) + below * (1.0 - scale[stage]) - gate_cost
+        return sequential, after, leaf, leaf * loads[stage], below, below * scale[stage], saving
+
+    print("\nsaving of a gate on each stage (mW), gate %.3f mW; downstream switching scaled by the load share,"
+          " or by the bits that a load changes (last column)" % gate_cost)
+    print("%-14s %7s %10s %10s %10s %10s %10s %10s %8s %8s" % ("stage", "loads", "sequential", "after", "leaf", "after", "downstream", "after",
+          "saving", "changed"))
+    stage_saving = collections.Counter()
+    for stage in loads:
+        figures = stage_figures(stage, "share")
+        other = stage_figures(stage, "changed")
+        stage_saving["share"] += figures[-1]
+        stage_saving["changed"] += other[-1]
+        print("%-14s %7.3f %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f %8.3f %8.3f" % (stage, loads[stage], *figures, other[-1]))
+    bus = {model: stopped_power * (1.0 - scales[model]["correction"]) for model in scales}
+    print("%-14s %7.3f %10.3f %10.3f %10s %10s %10s %10s %8.3f %8.3f" % ("pool entry D", loads["correction"], stopped_power,
+          stopped_power - bus["share"], "", "", "", "", bus["share"], bus["changed"]))
+    print("registers, leaves and logic %.2f mW, pool entry D pins %.2f mW" % (stage_saving["share"], bus["share"]))
+    for model in scales:
+        stage_saving[model] += bus[model]
+    print("superblock path saving %.2f mW, %.2f mW if a load changes %.3f of the bits" % (stage_saving["share"], stage_saving["changed"], changed))
+
+    # small enables: one gate for each RTL register group that shares an enable
+    def prefix(expression):
+        return lambda name: re.match(expression, name).group(0)
+
+    def lane_client(register, size):
+        return lambda name: (re.match(r"g_lane\[(\d+)\]", name).group(1), int(re.search(register + r"\[(\d+)\]", name).group(1)) // size)
+
+    lane_entry = prefix(r"g_lane\[\d+\]\.u_pool\.g_entry\[\d+\]")
+    lane_channel = prefix(r"g_lane\[\d+\]\.u_pool\.g_channel\[\d+\]")
+    client_egress = prefix(r"g_client\[\d+\]")
+    small = [
+        ("pool entry current and rest", "load or advance", r"g_lane\[\d+\]\.u_pool\.g_entry\[\d+\]\.u_entry\.(current|rest)\[", lane_entry),
+        ("pool channel block register", "take", r"g_lane\[\d+\]\.u_pool\.g_channel\[\d+\]\.u_channel\.block(\[|_last|_uncorrectable|_client)", lane_channel),
+        ("pool channel selection", "assign, kill or last take", r"g_lane\[\d+\]\.u_pool\.g_channel\[\d+\]\.u_channel\.(selected\[|busy)", lane_channel),
+        ("pool channel block state", "take or half", r"g_lane\[\d+\]\.u_pool\.g_channel\[\d+\]\.u_channel\.block_(valid|half)", lane_channel),
+        ("packer carry", "accept", r"g_client\[\d+\]\.u_egress\.u_packer\.carry\[", client_egress),
+        ("packer carry count", "accept or clear", r"g_client\[\d+\]\.u_egress\.u_packer\.carry_count", client_egress),
+        ("packer superblock state", "group or clear", r"g_client\[\d+\]\.u_egress\.u_packer\.(skip|in_superblock)", client_egress),
+        ("packer fill", "request and complete", r"g_client\[\d+\]\.u_egress\.u_packer\.fill_kept", client_egress),
+        ("egress write pointer", "write and complete", r"g_client\[\d+\]\.u_egress\.write_pointer\[", client_egress),
+        ("lane context tail", "read_taken[c]", r"g_lane\[\d+\]\.u_lane\.u_context\.tail\[", lane_client("tail", 24)),
+        ("lane context fresh", "fresh_set[c] or read_taken[c]", r"g_lane\[\d+\]\.u_lane\.u_context\.fresh\[", lane_client("fresh", 1)),
+        ("lane context bank", "every cycle", r"g_lane\[\d+\]\.u_lane\.u_context\.(bank_stored|last_word)\[", prefix(r"g_lane\[\d+\]")),
+        ("configuration", "write of client c", r"u_reg_engine\.(upi\[|client_enable\[|client_lane\[)", lambda name: re.search(r"\[(\d+)\]", name).group(1)),
+        ("command", "request taken", r"u_reg_engine\.cmd_", prefix(r"u_reg_engine")),
+        ("access results", "access", r"u_reg_engine\.(rdata|clear_)", prefix(r"u_reg_engine")),
+    ]
+    # tail stores: once gated, their D pins follow the slot's last three bytes in every cycle
+    source_toggles = toggles(matching(r"u_lane\.in_tail\["), "QN")
+    residual = {"lane context tail": per_toggle * source_toggles / core_period * 1e3}
+    print("tail D pins after gating: in_tail toggles %.3f per cycle, %.4f mW a flop" % (source_toggles, residual["lane context tail"]))
+
+    print("\nsmall enables: gates, flops, traced, load share, saving if gated (mW, traced flops), D pins that stay (mW),"
+          " net saving a gate (uW)")
+    print("%-28s %-30s %5s %6s %6s %6s %8s %8s %8s %9s" % ("register", "enable", "gates", "flops", "traced", "share", "saving", "D pins",
+          "per gate", "decision"))
+    kept = collections.Counter()
+    for label, enable, expression, owner in small:
+        names = [name for name in flops if re.match(expression, name)]
+        if not names:
+            fail("no flops of " + label)
+        owners = {owner(name) for name in names}
+        shares = []
+        saving = 0.0
+        for name in names:
+            entry = load_share(name) if "$_DFFE_" in name else None
+            if entry and entry[0] >= rate(name + ".QN")[0] * core_period:
+                shares.append(entry[0])
+                saving += (power[name][4] + leaf_share.get(name, 0.0)) * (1.0 - entry[0])
+        if enable == "every cycle":
+            saving = 0.0
+        # groups without a traced share and D pins without a known source are shown as unknown, not as zero
+        stays = residual[label] * len(names) if label in residual else None
+        per_gate = (saving - (stays or 0.0)) / len(owners) * 1e3
+        decision = "gate" if shares and per_gate >= 5 * gate_cost * 1e3 else "no"
+        if decision == "gate":
+            kept["gates"] += len(owners)
+            kept["saving"] += saving - (stays or 0.0) - len(owners) * gate_cost
+        print("%-28s %-30s %5d %6d %6d %6s %8s %8s %8s %9s" % (label, enable, len(owners), len(names), len(shares),
+              "%.3f" % (sum(shares) / len(shares)) if shares else "-", "%.3f" % saving if shares else "-",
+              "-" if stays is None else "%.3f" % stays, "%.1f" % per_gate if shares else "-", decision))
+    print("small enables gated: %d gates, saving %.2f mW net of the gates" % (kept["gates"], kept["saving"]))
+
+    print("\nstandard cells %.2f mW, superblock path -%.2f, small enables -%.2f, expected %.2f mW"
+          % (cell_sum, stage_saving["share"], kept["saving"], cell_sum - stage_saving["share"] - kept["saving"]))
+    print("standard cells %.2f mW, if a load changes %.3f of the bits %.2f mW"
+          % (cell_sum, changed, cell_sum - stage_saving["changed"] - kept["saving"]))
