@@ -5,6 +5,7 @@ module client_egress #(
   // core side
   input  logic                         core_clk,
   input  logic                         core_rst,
+  input  logic                         test_enable,
   input  logic                         enable,
   input  logic                         discard,
   input  logic [CHANNELS_TOTAL-1:0]    ch_valid,
@@ -128,6 +129,7 @@ module client_egress #(
   ) u_packer (
     .clk           (core_clk),
     .rst           (core_rst),
+    .test_enable   (test_enable),
     .enable        (enable),
     .discard       (discard),
     .ch_valid      (ch_valid),

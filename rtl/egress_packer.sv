@@ -4,6 +4,7 @@ module egress_packer #(
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        test_enable,
   input  logic                        enable,
   input  logic                        discard,
   input  logic [CHANNELS_TOTAL-1:0]   ch_valid,
@@ -226,10 +227,17 @@ module egress_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      carry <= carry_next;
-    end
+  logic carry_clk;
+
+  clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry <= carry_next;
   end
 
   // superblock state: inside one, or skipping its rest

@@ -189,6 +189,7 @@ module egress_pool #(
     ) u_channel (
       .clk                 (clk),
       .rst                 (rst),
+      .test_enable         (test_enable),
       .assign_valid        (assign_valid),
       .assign_entry        (assign_entry),
       .entry_block         (entry_block),

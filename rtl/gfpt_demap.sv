@@ -181,6 +181,7 @@ module gfpt_demap
     ) u_lane (
       .clk              (core_clk_root),
       .rst              (core_rst),
+      .test_enable      (scan_en),
       .slot_data        (slot_data[128*l+:128]),
       .slot_client      (slot_client[5*l+:5]),
       .slot_valid       (slot_valid[l]),
@@ -251,6 +252,7 @@ module gfpt_demap
     ) u_egress (
       .core_clk      (core_clk_root),
       .core_rst      (core_rst),
+      .test_enable   (scan_en),
       .enable        (client_enable[c]),
       .discard       (egress_discard[c]),
       .ch_valid      (ch_valid),

@@ -3,6 +3,7 @@ module lane #(
 ) (
   input  logic           clk,
   input  logic           rst,
+  input  logic           test_enable,
 
   // slot from the demultiplexer
   input  logic [127:0]   slot_data,
@@ -192,6 +193,7 @@ module lane #(
   lane_context u_context (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (test_enable),
     .fresh_set      (fresh_set),
     .read_valid     (in_read),
     .read_client    (in_client_read),
@@ -545,7 +547,19 @@ module lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the register holds between superblocks, so the syndrome trees see no new input; the gate opens
+  // on every complete superblock, also on one that is then discarded, because as_complete is
+  // registered and the discard flag comes late from the context bank
+  logic block_clk;
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (as_valid & as_complete),
+    .test_enable (test_enable),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     block_client <= as_client;
     block_data <= as_done_block;
   end
@@ -559,6 +573,7 @@ module lane #(
   sb_syndrome u_syndrome (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (test_enable),
     .in_valid     (block_valid),
     .in_client    (block_client),
     .in_sb        (block_data),
@@ -571,6 +586,7 @@ module lane #(
   sb_correct u_correct (
     .clk              (clk),
     .rst              (rst),
+    .test_enable      (test_enable),
     .in_valid         (syndrome_valid),
     .in_client        (syndrome_client),
     .in_sb            (syndrome_block),

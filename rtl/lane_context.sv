@@ -1,6 +1,7 @@
 module lane_context (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic [23:0]  fresh_set,
 
   // read at the RD stage
@@ -60,12 +61,22 @@ module lane_context (
   // reads 0, the tail of the initial context
   logic [23:0][23:0] tail;
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 24; c++) begin
-      if (read_taken[c]) begin
-        tail[c] <= read_tail;
-      end
+  for (genvar c = 0; c < 24; c++) begin : g_tail
+    logic tail_clk;
+    logic [23:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_taken[c]),
+      .test_enable (test_enable),
+      .gated_clk   (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      stored <= read_tail;
     end
+
+    assign tail[c] = stored;
   end
 
   logic [23:0] tail_read;

@@ -3,6 +3,7 @@ module pool_channel #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_enable,
   input  logic                  assign_valid,
   input  logic [ENTRIES-1:0]    assign_entry,
   input  logic [ENTRIES*65-1:0] entry_block,
@@ -56,7 +57,16 @@ module pool_channel #(
   assign selected_kill = |(selected & entry_kill);
   assign take = busy & (~block_valid | block_half);
 
-  always_ff @(posedge clk) begin
+  logic select_clk;
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (rst | assign_valid | selected_kill | (take & fetch_last)),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     if (rst) begin
       busy <= 1'b0;
       selected <= '0;
@@ -84,13 +94,20 @@ module pool_channel #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      block <= fetch_block;
-      block_last <= fetch_last;
-      block_uncorrectable <= fetch_uncorrectable;
-      block_client <= fetch_client;
-    end
+  logic block_clk;
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block <= fetch_block;
+    block_last <= fetch_last;
+    block_uncorrectable <= fetch_uncorrectable;
+    block_client <= fetch_client;
   end
 
   // decode and hand out four characters

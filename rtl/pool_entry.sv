@@ -21,6 +21,7 @@ module pool_entry (
   logic [7:0]  rest;
   logic [7:0]  next_current;
   logic [7:0]  block_clk;
+  logic        order_clk;
 
   assign next_current = rest & (~rest + 8'd1);
 
@@ -51,7 +52,14 @@ module pool_entry (
   end
 
   // block order
-  always_ff @(posedge clk) begin
+  clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (load | advance),
+    .test_enable (test_enable),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
     if (load) begin
       current <= load_current;
       rest <= load_rest;

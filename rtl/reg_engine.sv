@@ -81,12 +81,19 @@ module reg_engine
   logic [15:0] cmd_wdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && req_sync && reg_ready_sync) begin
-      cmd_write <= req_write;
-      cmd_addr  <= req_addr;
-      cmd_wdata <= req_wdata;
-    end
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (state == IDLE && req_sync && reg_ready_sync),
+    .test_enable (test_enable),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cmd_write <= req_write;
+    cmd_addr  <= req_addr;
+    cmd_wdata <= req_wdata;
   end
 
   // address decode
@@ -154,24 +161,41 @@ module reg_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic provision_clk;
+
+  clock_gate u_provision_gate (
+    .clk         (clk),
+    .enable      (rst || (state == ACCESS && accept)),
+    .test_enable (test_enable),
+    .gated_clk   (provision_clk)
+  );
+
+  always_ff @(posedge provision_clk) begin
     if (rst) begin
       client_enable <= '0;
       client_lane   <= '0;
-      fresh_set     <= '0;
       for (int c = 0; c < CLIENTS; c++) begin
         upi[c] <= 8'd0;
       end
     end else begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (provision_client == 5'(c)) begin
+          client_enable[c] <= new_enable;
+          client_lane[c]   <= new_lane;
+          upi[c]           <= new_upi;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_set <= '0;
+    end else begin
       fresh_set <= '0;
       if (state == ACCESS && accept) begin
         for (int c = 0; c < CLIENTS; c++) begin
-          if (provision_client == 5'(c)) begin
-            client_enable[c] <= new_enable;
-            client_lane[c]   <= new_lane;
-            upi[c]           <= new_upi;
-            fresh_set[c]     <= changed;
-          end
+          fresh_set[c] <= provision_client == 5'(c) && changed;
         end
       end
     end
@@ -499,22 +523,29 @@ module reg_engine
   end
 
   // access and handshake
-  always_ff @(posedge clk) begin
-    if (state == ACCESS) begin
-      if (cmd_write) begin
-        rdata <= is_provision ? provision_value : 16'd0;
-      end else begin
-        rdata <= read_value;
-      end
-      for (int c = 0; c < CLIENTS; c++) begin
-        clear_client[c] <= !cmd_write && is_counter && counter_client == 5'(c);
-      end
-      for (int k = 0; k < 4; k++) begin
-        clear_kind[k] <= counter_kind == 2'(k);
-      end
-      for (int l = 0; l < LANES; l++) begin
-        clear_lane[l] <= !cmd_write && is_lane_counter && cmd_addr[6:0] == 7'(l);
-      end
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (state == ACCESS),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (cmd_write) begin
+      rdata <= is_provision ? provision_value : 16'd0;
+    end else begin
+      rdata <= read_value;
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      clear_client[c] <= !cmd_write && is_counter && counter_client == 5'(c);
+    end
+    for (int k = 0; k < 4; k++) begin
+      clear_kind[k] <= counter_kind == 2'(k);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      clear_lane[l] <= !cmd_write && is_lane_counter && cmd_addr[6:0] == 7'(l);
     end
   end
 

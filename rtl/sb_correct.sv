@@ -1,6 +1,7 @@
 module sb_correct (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         in_valid,
   input  logic [4:0]   in_client,
   input  logic [519:0] in_sb,
@@ -95,7 +96,17 @@ module sb_correct (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // held between superblocks
+  logic out_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     sb_client <= in_client;
     sb_data <= corrected[519:8];
     sb_flags <= corrected[7:0];

@@ -1,6 +1,7 @@
 module sb_syndrome (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         in_valid,
   input  logic [4:0]   in_client,
   input  logic [535:0] in_sb,
@@ -42,7 +43,17 @@ module sb_syndrome (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // held between superblocks
+  logic out_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     out_client <= in_client;
     out_sb <= in_sb[535:16];
     out_syndrome <= syndrome;
