@@ -74,6 +74,10 @@ set shift_balance_buffer BUFx2_ASAP7_75t_SL
 set shift_balance_tolerance 5
 set shift_balance_max_buffers 40
 set shift_hold_margin 10
+# scan clock trunk from the pin to the muxes, one repeater a segment
+set scan_trunk_buffer $clock_root_buffer
+set scan_trunk_segment 50
+set scan_trunk_tolerance 5
 
 # skew schedule
 # planned offset of every macro clock pin on core_clk from the mean register arrival, per corner

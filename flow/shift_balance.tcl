@@ -42,18 +42,36 @@ proc first_logic {net} {
   return NULL
 }
 
+# registers of a domain
+# the same registers that the mean arrival counts: through buffers and clock gates, without the
+# gates themselves and the macros, rising edge only
 proc tree_sinks {net} {
   set sinks {}
   foreach load [$net getITerms] {
     if {[$load isOutputSignal]} continue
     set inst [$load getInst]
-    if {[is_buffer $inst]} {
+    if {[is_buffer $inst] || [string match ICG* [[$inst getMaster] getName]]} {
       lappend sinks {*}[tree_sinks [output_net $inst]]
     } elseif {[[$inst getMaster] getType] ne "BLOCK"} {
       lappend sinks "[$inst getName]/[[$load getMTerm] getName]"
     }
   }
   return $sinks
+}
+
+proc domain_registers {net} {
+  if {![info exists ::rising_registers]} {
+    set ::rising_registers {}
+    foreach pin [all_registers -rise_clock [get_clocks scan_clk] -edge_triggered -clock_pins] {
+      dict set ::rising_registers [get_full_name $pin] 1
+    }
+  }
+  set registers {}
+  foreach sink [tree_sinks $net] {
+    set pin [get_pins -quiet $sink]
+    if {$pin ne "" && [dict exists $::rising_registers [get_full_name $pin]]} { lappend registers $sink }
+  }
+  return $registers
 }
 
 proc tree_nets {net} {
@@ -79,6 +97,16 @@ proc legalize {} {
   foreach inst $::placed { $inst setPlacementStatus PLACED }
 }
 
+# arrivals on scan_clk
+proc arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+  set at [string first "(scan_clk ^) r " $text]
+  if {$at < 0 || [scan [string range $text $at+15 end] %f:%f early late] != 2} {
+    error "shift balance: no arrival of scan_clk at $pin in $corner"
+  }
+  expr {($early + $late) / 2}
+}
+
 # the muxes as built
 # a repair before this stage may have sized a mux down (one went to LVT and ran its domain 27 ps
 # late), and the balance can only delay a domain, so every mux gets the cell of the floorplan again
@@ -89,6 +117,8 @@ foreach port $mux_clock_ports {
     $mux swapMaster [[ord::get_db] findMaster $mux_clock_cell]
   }
 }
+
+source flow/scan_trunk.tcl
 
 set scan_nets [tree_nets [[$block findBTerm scan_clk] getNet]]
 set domains {}
@@ -101,17 +131,7 @@ foreach port $shift_balanced_clocks {
     }
   }
   if {![llength $scan_pins]} { error "shift balance: scan_clk does not reach the mux of $port" }
-  dict set domains $port [list $mux $scan_pins [tree_sinks [output_net $mux]]]
-}
-
-# arrivals on scan_clk
-proc arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
-  set at [string first "(scan_clk ^) r " $text]
-  if {$at < 0 || [scan [string range $text $at+15 end] %f:%f early late] != 2} {
-    error "shift balance: no arrival of scan_clk at $pin in $corner"
-  }
-  expr {($early + $late) / 2}
+  dict set domains $port [list $mux $scan_pins [domain_registers [output_net $mux]]]
 }
 
 proc gap {sinks corner} {
@@ -120,11 +140,27 @@ proc gap {sinks corner} {
   expr {$::mean($corner) - $total / [llength $sinks]}
 }
 
+# target arrival
+# the balance moves the mean of all registers as it delays a domain, so it aims at the registers of
+# the domains it leaves alone, where the mean of all settles once every other domain sits on them
+estimate_parasitics -placement
+set reference_registers {}
+foreach port $mux_clock_ports {
+  if {$port in $shift_balanced_clocks} continue
+  lappend reference_registers {*}[domain_registers [output_net [first_logic [[$block findBTerm $port] getNet]]]]
+}
+if {![llength $reference_registers]} { error "shift balance: no registers outside the balanced domains" }
+foreach corner {slow fast} {
+  set total 0.0
+  foreach pin $reference_registers { set total [expr {$total + [arrival $pin $corner]}] }
+  set mean($corner) [expr {$total / [llength $reference_registers]}]
+  set start($corner) [mean_clock_arrival scan_clk $corner]
+}
+puts [format "shift balance: target %.1f ps at ss, %.1f ps at ff, on %d registers; mean of all %.1f and %.1f ps" \
+  $mean(slow) $mean(fast) [llength $reference_registers] $start(slow) $start(fast)]
 # delay ahead of each early domain
 # the scan clock is held back at the mux of a domain whose tree is shorter than the core tree, so
 # that in shift mode every domain's registers sit at the mean arrival that the port budgets count from
-estimate_parasitics -placement
-foreach corner {slow fast} { set mean($corner) [mean_clock_arrival scan_clk $corner] }
 set report [open $stage_dir/shift_balance.txt w]
 puts $report "# domain sinks buffers gap-before-slow gap-before-fast gap-after-slow gap-after-fast (ps)"
 dict for {port domain} $domains {
@@ -179,8 +215,21 @@ foreach corner {slow fast} { set mean($corner) [mean_clock_arrival scan_clk $cor
 puts $report [format "# mean arrival of scan_clk %.1f ps at ss, %.1f ps at ff" $mean(slow) $mean(fast)]
 dict for {port domain} $domains {
   lassign $domain mux scan_pins sinks
-  puts $report [format "# %s gap at ss %.1f ps, at ff %.1f ps" $port [gap $sinks slow] [gap $sinks fast]]
+  set final_slow [gap $sinks slow]
+  set final_fast [gap $sinks fast]
+  puts $report [format "# %s gap at ss %.1f ps, at ff %.1f ps" $port $final_slow $final_fast]
+  puts [format "shift balance: %s ends %.1f ps at ss and %.1f ps at ff from the mean" $port $final_slow $final_fast]
 }
+
+# trunk after the balance
+puts $report [format "# scan trunk: %d %s, %d a branch over %.1f um" $trunk_count $scan_trunk_buffer [expr {$segments + 1}] $length]
+set trunk_after [branch_delays]
+dict for {port delay} $trunk_delays {
+  lassign [dict get $trunk_after $port] after_slow after_fast
+  puts $report [format "# scan trunk %s branch delay at ss %.1f ps, at ff %.1f ps; after the balance %.1f and %.1f ps" \
+    $port {*}$delay $after_slow $after_fast]
+}
+puts $report [format "# scan trunk spread at ss %.1f ps, at ff %.1f ps" $spread(ss) $spread(ff)]
 
 # hold repair in the shift mode
 # the balance leaves each domain within about one buffer of the mean, so the ports and the reset
