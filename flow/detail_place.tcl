@@ -8,6 +8,52 @@ read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
+# clock gate copies
+# the registers behind one pool gate lie across the whole pool, because the placer groups them by bit, so each
+# further bin of them gets its own copy of the gate, placed among them; the copies share the enable and test enable
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {$gate_copy_bin * $dbu}]
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set bins [dict create]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [$iterm getAvgXY] ok x y
+    dict lappend bins [list [expr {int($x / $bin)}] [expr {int($y / $bin)}]] $iterm
+  }
+  if {[dict size $bins] < 2} continue
+  set keep ""
+  set most 0
+  dict for {key iterms} $bins {
+    if {[llength $iterms] > $most} { set most [llength $iterms]; set keep $key }
+  }
+  dict for {key iterms} $bins {
+    if {$key eq $keep} continue
+    set copy [odb::dbInst_create $block [$inst getMaster] gate_copy_$copies]
+    foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+    set net [odb::dbNet_create $block gate_copy_${copies}_clk]
+    $net setSigType [$output getSigType]
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+puts "place: $copies clock gate copies"
+
 # electrical repair
 # scan_en and the new chain wires get their buffer trees here
 estimate_parasitics -placement

@@ -65,6 +65,8 @@ set spare_bin_size 20
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 40
+# a clock gate gets a copy in each bin of this size (um) that holds some of its registers
+set gate_copy_bin 60
 set macro_clock_pins {rclk wclk}
 
 # shift mode
