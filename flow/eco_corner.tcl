@@ -20,6 +20,7 @@ set eco_corner_setup_margin 8
 set eco_corner_hold_margin 5
 set slew_margin 40
 set slew_driver_sizes {3 4 5 6 8 10 11 12 13 16}
+set port_buffer_eco_cell BUFx4_ASAP7_75t_L
 
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
@@ -112,6 +113,31 @@ dict for {pin figures} $violators {
   incr resized
 }
 set_case_analysis [dict get {func 0 shift 1} $mode] $mode_ports
+
+# port buffers
+# a slot input reaches its register through the shift mode's hold cells and a port buffer, and the
+# repair weighs a bigger port buffer against its area and stops short of the margin; so the port
+# buffer of every input path under the margin at SS steps up to port_buffer_eco_cell first, and
+# stays dont_touch
+set ports_resized 0
+if {$mode eq "func" && $corner eq "slow"} {
+  foreach path_end [find_timing_paths -path_delay max -slack_max $eco_corner_setup_margin -group_path_count 2000 -endpoint_path_count 1] {
+    set points [get_property $path_end points]
+    if {[get_property [get_property [lindex $points 0] pin] direction] ne "input"} continue
+    foreach point $points {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      if {$inst eq "NULL" || ![string match port_buf* [$inst getName]]} continue
+      if {[[$inst getMaster] getName] eq $port_buffer_eco_cell} continue
+      $inst setDoNotTouch 0
+      replace_cell [get_cells [get_full_name [get_property $pin instance]]] $port_buffer_eco_cell
+      $inst setDoNotTouch 1
+      incr ports_resized
+    }
+  }
+  puts "eco: $ports_resized port buffers now $port_buffer_eco_cell"
+}
 
 # timing
 global_route -start_incremental
