@@ -183,8 +183,8 @@ def load_share(flop):
     return None
 
 kinds = [
-    ("pool entry flags", r"g_lane\[\d+\]\.u_pool\.g_entry\[\d+\]\.u_entry\.blocks\[(\d+)\]", lambda bit: bit % 65 == 64),
-    ("pool entry blocks", r"g_lane\[\d+\]\.u_pool\.g_entry\[\d+\]\.u_entry\.blocks\[", None),
+    ("pool entry flags", r"g_lane\[\d+\]\.u_pool\.g_entry\[\d+\]\.u_entry\.(?:blocks|g_block\[\d+\]\.stored)\[(\d+)\]", lambda bit: bit % 65 == 64),
+    ("pool entry blocks", r"g_lane\[\d+\]\.u_pool\.g_entry\[\d+\]\.u_entry\.(blocks|g_block)\[", None),
     ("pool entry client", r"g_lane\[\d+\]\.u_pool\.g_entry\[\d+\]\.u_entry\.(client|uncorrectable)", None),
     ("pool entry current, rest", r"g_lane\[\d+\]\.u_pool\.g_entry\[\d+\]\.u_entry\.(current|rest)\[", None),
     ("pool channels", r"g_lane\[\d+\]\.u_pool\.g_channel\[", None),
@@ -379,7 +379,7 @@ if arguments.superblock:
     print("unit of these cells by the neighbour rule: " + ", ".join("%s %d" % item for item in sorted(assigned.items(), key=str)))
 
     # D-pin power of a stopped flop, from the gated pool entries whose D pins follow the bus
-    stopped = [name for name in flops if re.match(r"g_lane\[\d+\]\.u_pool\.g_entry\[\d+\]\.u_entry\.(blocks|client|uncorrectable)", name)]
+    stopped = [name for name in flops if re.match(r"g_lane\[\d+\]\.u_pool\.g_entry\[\d+\]\.u_entry\.(blocks|g_block|client|uncorrectable)", name)]
     if not stopped:
         fail("no gated pool entry flops")
     stopped_power = sum(power[name][4] for name in stopped)
