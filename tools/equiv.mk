@@ -15,6 +15,9 @@ EQUIV_LIBS = $(foreach flavour,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,
   $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_*.lib*) \
   $(foreach macro,$(EQUIV_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
 
+# copies of the clock gates that detailed placement makes, folded back into their gates
+EQUIV_GATE_COPIES = gate_copy_
+
 # physical cells without logic
 EQUIV_IGNORED = $(foreach vt,L SL,TAPCELL_ASAP7_75t_$(vt) TAPCELL_WITH_FILLER_ASAP7_75t_$(vt) \
   FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) \
@@ -25,6 +28,7 @@ EQUIV_BROKEN_REGISTER = u_read.tile_data
 
 equiv_job = python3 tools/equiv.py --design $(DESIGN_JSON) --netlist $(NETLIST) --work $(EQUIV_DIR) \
   --libs $(EQUIV_LIBS) --hints $(EQUIV_STAGES) --remove-port scan_out --constants scan_en scan_mode \
+  --fold-gate-copies $(EQUIV_GATE_COPIES) \
   --ignore-cells $(EQUIV_IGNORED) --budget $(EQUIV_BUDGET) --memory $(EQUIV_MEMORY) --threads $(THREADS)
 
 # the broken copy passes only on a found difference (exit 1), never on no answer

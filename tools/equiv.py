@@ -59,6 +59,95 @@ def break_gate(text, register):
     sys.exit(f"equiv: no AND2 feeds a flop of {register}")
 
 
+def fold_gate_copies(text, prefix):
+    # a copy of a clock gate is the same function of the same inputs as its original, so its loads
+    # go back onto the original's output; gates are matched by the sources of their clock, enable
+    # and test enable
+    instances = []
+    drivers = {}
+    for match in INSTANCE.finditer(text):
+        cell, name, body = match.groups()
+        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+        instances.append((cell, name.lstrip("\\"), pins, match))
+        for pin in ("Y", "GCLK"):
+            if pin in pins:
+                drivers[pins[pin]] = (cell, pins)
+
+    # a net is known by its source through buffers and pairs of inverters, and a logic cell by its
+    # function and the sources of its inputs, so a copy of a driver made by timing repair reads as
+    # the driver itself
+    def source(net, depth=4):
+        for _ in range(64):
+            if net not in drivers:
+                return net
+            cell, pins = drivers[net]
+            if cell.startswith("BUF"):
+                net = pins["A"]
+            elif cell.startswith("INV") and pins["A"] in drivers and drivers[pins["A"]][0].startswith("INV"):
+                net = drivers[pins["A"]][1]["A"]
+            else:
+                break
+        else:
+            sys.exit(f"equiv: buffer chain from {net} does not end")
+        if depth == 0 or cell.startswith("ICG"):
+            return net
+        function = re.match(r"(.*?)x(p?\d+f?)_", cell)
+        if not function:
+            return net
+        inputs = tuple(sorted((pin, source(value, depth - 1)) for pin, value in pins.items() if pin not in ("Y", "GCLK")))
+        return (function.group(1), inputs)
+
+    # a copy goes back onto the gate that it was made from, the one of its function that clocks
+    # registers of the same module instance, so that every register keeps its own gate
+    loads = {}
+    for cell, name, pins, match in instances:
+        for pin, net in pins.items():
+            if pin not in ("Y", "GCLK", "QN", "Q"):
+                loads.setdefault(net, []).append((cell, name, pin, pins))
+
+    def registers(net):
+        found = set()
+        for cell, name, pin, pins in loads.get(net, []):
+            if cell.startswith("BUF") and pin == "A":
+                found |= registers(pins["Y"])
+            elif pin == "CLK" and not cell.startswith("ICG"):
+                found.add(name.rsplit(".", 1)[0])
+        return found
+
+    originals = {}
+    copies = []
+    for cell, name, pins, match in instances:
+        if not cell.startswith("ICG"):
+            continue
+        key = tuple(source(pins[pin]) for pin in ("CLK", "ENA", "SE"))
+        if name.startswith(prefix):
+            copies.append((name, key, pins["GCLK"], match))
+        else:
+            originals.setdefault(key, []).append((pins["GCLK"], registers(pins["GCLK"])))
+    if not copies:
+        print(f"equiv: no clock gate named {prefix}*, nothing folded")
+        return text
+
+    renames = {}
+    for name, key, output, match in copies:
+        own = registers(output)
+        targets = [gate for gate, held in originals.get(key, []) if held & own]
+        if len(targets) != 1:
+            sys.exit(f"equiv: clock gate copy {name} matches {len(targets)} gates by its inputs and its registers' module")
+        renames[output] = targets[0]
+    spans = sorted((match.start(), match.end()) for name, key, output, match in copies)
+    pieces = []
+    last = 0
+    for start, end in spans:
+        pieces.append(text[last:start])
+        last = end
+    pieces.append(text[last:])
+    text = "".join(pieces)
+    text = PIN.sub(lambda found: f".{found.group(1)}({renames.get(found.group(2).strip(), found.group(2))})", text)
+    print(f"equiv: {len(copies)} clock gate copies folded into {len(set(renames.values()))} gates")
+    return text
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -78,6 +167,7 @@ def main():
     parser.add_argument("--memory", type=int, required=True)
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--break-register")
+    parser.add_argument("--fold-gate-copies", help="instance name prefix of the clock gate copies")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -88,6 +178,8 @@ def main():
     with open(args.netlist) as handle:
         text = handle.read()
     text = remove_outputs(text, top, args.remove_port)
+    if args.fold_gate_copies:
+        text = fold_gate_copies(text, args.fold_gate_copies)
     if args.break_register:
         text = break_gate(text, args.break_register)
 
