@@ -464,6 +464,56 @@ Not determined: the load share of the untraced flops of the small enables
 (they add nothing to the saving), the D-pin power that stays for every group
 but the tail stores, and the pad-block compare. No gate was written or simulated for this estimate.
 
+Route-r14
+---------
+
+Route-r14 is the layout of the second gating round (RTL of commit 84c3799,
+343 gates, 772 copies of them made by placement). Its power comes from the
+power check of its whole sign-off run, build/signoff/whole_r14, on the same
+workload, and the figures below were summed by ``runs/power_sums.py`` from that
+run and the routed netlist of route-r14, like those of route-r13 above.
+
+=========================  ==========  ==========  ==========
+Figure (mW)                route-r11   route-r13   route-r14
+                           (1.0)
+=========================  ==========  ==========  ==========
+sequential                 52.04       33.50       24.99
+clock                      21.40       15.49       17.39
+combinational              16.82       17.06       13.36
+standard cells             90.27       66.05       55.74
+macros, Liberty and        214.47      214.47      214.52
+estimates
+power                      304.73      280.52      270.26
+=========================  ==========  ==========  ==========
+
+=========================  ==========  ==========
+Unit (mW)                  route-r13   route-r14
+=========================  ==========  ==========
+lane                       24.92       19.59
+pool                       7.96        5.05
+egress                     9.75        8.81
+register engine            1.46        0.91
+clock tree and resets      15.36       16.65
+repair, hold and port      6.59        4.71
+buffers
+=========================  ==========  ==========
+
+Standard-cell power is 55.74 mW, 38.3% below release 1.0 and 7.3 mW under
+the goal of 63 mW. It fell by 10.3 mW from route-r13, against the 12.5 mW that
+the estimate above gave, for two reasons that the groups show:
+
+- Sequential power fell by 8.5 mW and combinational power by 3.7 mW, as the
+  lane, pool and register engine hold their registers and the logic behind
+  them between loads. The lane alone fell by 5.3 mW.
+- The clock group rose by 1.9 mW, to 3,800 cells. The gate copies that
+  placement makes against the global-route overflow put a gate and a branch
+  of their own into each further bin of a gate's registers (runs/clock_gates.rst,
+  section "Global-route overflow"), and that outweighs the leaves that the new
+  gates stop.
+
+The saving that the script still lists for the enables left on the free clock
+is 0.73 mW over 210 enables.
+
 Not determined
 --------------
 
