@@ -30,6 +30,7 @@ route-r10   ECO in both modes           177,427    +0.4 (4)  0.0          +10.4 
 route-r11   ECO, one corner a session   177,428    +7.8 (5)  0.0          +7.5    51        0       25,307 um2
 route-r12   clock gates, spare gates    173,225    +8.0 (5)  0.0          +5.3    224       0       25,246 um2
 route-r13   scan stitch by gate         162,552    +8.4 (5)  0.0          +5.2    351       0       24,360 um2
+route-r14   superblock path gated       159,825    +6.0 (5)  0.0          +6.6    453       0       24,226 um2
 ==========  ==========================  =========  ========  ===========  ======  ========  ======  ==========
 
 Synthesis slack is the synthesis tool's own layout estimate, with ideal clocks.
@@ -38,10 +39,10 @@ clocks propagated. (3) on global-route estimates. (4) worst setup slack on
 extracted wires, read in the flow, not by sign-off. Overflow counts the gcell
 edges over the adjusted capacity, all of which still had free tracks. Cells of
 route-r5 and route-r6 count standard cells without taps and fill, and the 34 macros.
-Cells of route-r9 to route-r13 count standard cells without taps and fill, and
+Cells of route-r9 to route-r14 count standard cells without taps and fill, and
 leave out the 34 macros. (5) worst setup slack on extracted wires, read in the
 flow with one corner loaded; hold of route-r11 is the worst of both modes at
-SS, TT and FF, read the same way, and so is that of route-r12 and route-r13.
+SS, TT and FF, read the same way, and so is that of route-r12 to route-r14.
 (1) against the 640 ps that synthesis is given for core_clk. Placement slack
 is read after detailed placement with ideal clocks and no repair. Hold is not
 read before the clock tree. Placed cell area counts the scan flops, so it
@@ -57,9 +58,12 @@ The records:
 - ``first_route.rst``: pin access, the pin column off the M5 tracks, the scan
   chains off the synchronizers and the ECO on extracted wires.
 - ``power.rst``: the power of release 1.0 by group, unit and register kind,
-  the gates planned from it, and the power of release 1.1.
-- ``clock_gates.rst``: the gated layouts route-r12 and route-r13, the hold
-  buffers at the scan inputs and the stitch that removed them.
+  the gates planned from it, the power of route-r13, the estimate of the
+  second gating round and the power of route-r14.
+- ``clock_gates.rst``: the gated layouts route-r12 to route-r14, the hold
+  buffers at the scan inputs and the stitch that removed them, the second
+  gating round, the scan clock trunk and the gate copies against the
+  global-route overflow.
 - ``signoff.rst``: the whole sign-off run of route-r5 and the partial runs
   of route-r6.
 - ``route_r6_r7.rst``: port buffers, the scan clock held back at the shorter

@@ -98,4 +98,126 @@ extracted wires. The power of route-r12 comes from the power check of its
 whole sign-off run, which was stopped after that check once route-r13 was
 built, and summed by ``runs/power_sums.py``.
 
+Second gating round
+-------------------
+
+Route-r13 missed the standard-cell power goal (66.05 mW against 63), and the
+power record ("Power of release 1.0", section "Superblock path and small
+enables") traced most of what was left to the superblock path, whose three
+registers loaded in every cycle, and to small load enables. The RTL of commit
+84c3799 holds each stage of the path between superblocks with one gate on its
+registered valid and gates the small enables that save more than five times a
+gate's cost (specification, section "Clock gates"). Synthesis gives 343 gates
+and 132,264 cells (28,334.4 um2) against 257 and 134,518 (28,563 um2). The
+pool entry's store became one packed register in each gated block, which
+sign-off's rtl check needs (run record "Whole sign-off run", section
+"Route-r13"). Route-r14 is the layout of that RTL.
+
+Scan clock trunk
+~~~~~~~~~~~~~~~~
+
+In route-r13 ``scan_clk`` reached the five clock muxes over one net from its
+pin, through the port's weak driver. Each delay buffer that the shift balance
+put at one mux changed that net's load and slew, and so the arrival at every
+other mux, the core mux among them. Measured on route-r13's databases, the
+core mux input moved from 365.0 to 272.2 ps at SS over the balance, the mean
+of all registers went with it, and the domains balanced first ended 50 to 140
+ps after the mean. The target was also the mean of all registers, which rises
+as the balance delays the other domains.
+
+The shift balance stage now builds a trunk first (flow/scan_trunk.tcl): a
+root buffer at the pin and one branch of six BUFx12f for each mux, all as long
+as the longest, each ending in a buffer that drives only its mux. The balance
+aims at the mean of the core domain's registers. In route-r14:
+
+::
+
+    # scan trunk: 31 BUFx12f_ASAP7_75t_SL, 6 a branch over 222.0 um
+    # scan trunk spread at ss 3.5 ps, at ff 3.0 ps
+    # tx_clk_a gap at ss -10.1 ps, at ff -0.1 ps
+    # reg_clk gap at ss -3.3 ps, at ff 6.3 ps
+    # shift hold before repair: worst slack min -63.1
+
+The management and reset input arcs return to within 24 ps of release 1.0's
+(integration notes, section "Changes from release 1.0"). The shift hold
+repair, however, found 2,470 endpoints and inserted 3,681 buffers, against 723
+and 1,107 in route-r13. A list of the endpoints under 10 ps before that repair,
+read on an earlier placement of the same RTL, held pool entry scan inputs
+(399), slot inputs (127) and lane context scan inputs (55) at its top. Why
+the count rose with the trunk was not traced. The functional hold repair of
+the clock tree stage fell from 6,058 to 3,848 buffers in the same run, and the
+clock report counts 10,986 hold buffers in all (3.71%, route-r13 3.92%).
+
+Global-route overflow
+~~~~~~~~~~~~~~~~~~~~~
+
+The congestion report of route-r13 put 317 of its 351 tracks of overflow in
+one spot of the pool, 45 to 105 um by 150 to 205 um, nearly all horizontal
+(M4 208, M6 73, M2 68). In that spot the routed clock wire had grown from
+1,644 um in release 1.0 to 21,619 um, with 607 clock buffers against 61 and
+135 clock gates against none. The placer groups the pool's registers by bit,
+so the registers behind one pool gate spanned a median of 100 x 81 um, and the
+160 pool gates sat together by their enables, each fanning its tree out across
+the pool. The spare clusters were no cause (59 of the 318 tracks lay within 4
+um of one), nor were the macro pin edges (17).
+
+Detailed placement now copies each gate into every further 60 um bin of its
+registers, placed at their middle (specification, section "Clocking").
+
+=====================================  ================  ==============
+Global route                           without copies    with copies
+=====================================  ================  ==============
+placement of route-r13                 406               130
+placement of route-r14                 777               453 (772 copies)
+=====================================  ================  ==============
+
+Each pair runs the same placement through the same clock tree, shift balance
+and global route stages, the first without and the second with the copies.
+On route-r14 the 453 left sit at 80 to 100 um by 140 to 180 um, on the paths
+from the pool entries to the channels' fetch multiplexers: repair buffers on
+those paths take about 40% of the congested gcell entries, clock nets 25%,
+and scan and hold nets among the entry registers most of the rest. A variant
+that also moved each original gate to the middle of its largest bin gave 510,
+and was not kept. Detailed routing left 49 violations at the egress macros'
+pins, which the first ECO cleared; the final layout has none.
+
+Port buffers in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO of the functional mode at SS started at +0.1 ps on 80 endpoints and
+stopped at +5.9 ps, short of its 8 ps margin, because its repair weighed the
+slot inputs' port buffers against their area. It now first moves the port
+buffer of every input path under the margin to BUFx4 (56 of them), and ends
+at +7.6 ps. The final stage reads +6.0 ps.
+
+Results of route-r14
+~~~~~~~~~~~~~~~~~~~~
+
+=================================  ================  ================
+Figure                             route-r13         route-r14 (1.1)
+=================================  ================  ================
+synthesized cells                  134,518           132,264
+clock gates, RTL and cells         257, 257          343, 1,115
+flops behind the gates             12,072            16,087
+spare gates and ties               1,584 and 132     1,560 and 130
+standard cells, routed             162,552           159,825
+cell area, routed                  24,359.6 um2      24,226.4 um2
+global route overflow              351               453
+router violations, final           0                 0
+hold buffers (share)               11,731 (3.92%)    10,986 (3.71%)
+core_clk insertion SS / FF         309.5 / 200.8 ps  324.9 / 209.1 ps
+core_clk skew SS / FF              39.9 / 28.0 ps    41.8 / 24.9 ps
+schedule, worst error SS / FF      7.8 / 3.2 ps      5.7 / 5.3 ps
+func setup SS, flow                +8.4 ps           +6.0 ps
+func hold FF, flow                 +10.1 ps          +10.3 ps
+shift hold SS / FF, flow           +17.1 / +5.2 ps   +10.9 / +6.6 ps
+gate enable setup SS / hold FF     +54.2 / +61.3 ps  +30.6 / +60.0 ps
+=================================  ================  ================
+
+The flow's figures are the one-corner sessions of the final stage on
+extracted wires, the clock figures the clock report's. The tightest gate
+enable is a channel's selection gate, whose enable takes the fetched block's
+last flag through the entry select. Sign-off's figures and the power are in
+the run records "Whole sign-off run" and "Power of release 1.0".
+
 Not checked here: the scan capture cycle, as in release 1.0.
