@@ -1,6 +1,50 @@
 Whole sign-off run
 ==================
 
+Route-r14
+---------
+
+The whole sign-off run (``signoff run signoff/gfpt_demap.toml -j 4 --record``)
+judged the routed layout of run route-r14, release 1.1, built by the flow of
+commit 48e9acb from the RTL of commit 84c3799, in both modes at SS, TT and FF,
+with an empty pending list. It took 2 h 35 min (9,293 s to its last
+check), with a CI run of commit 0a8b34f beside it for 37 minutes. It wrote runs/signoff.csv.
+
+::
+
+    PASS  rtl          7 of 7 items passed, 2684 s
+    PASS  slack        36 of 36 items passed, 5289 s
+    PASS  power        8 of 8 items passed, 4882 s
+    PASS  ir           2 of 2 items passed, 5844 s
+    PASS  drc          3 of 3 items passed, 6857 s
+    PASS  routing      5 of 5 items passed, 9220 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... power_mw=270.26 period_ns=0.709 setup_slack_ns=0.003908 hold_slack_ns=0.004657 ...
+    SIGNOFF PASS gfpt_demap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ==================================  ==================================
+Figure                      flow, one corner a session          sign-off
+==========================  ==================================  ==================================
+setup slack, func, SS       +6.0 ps                             +3.9 ps (in_data[125])
+setup slack, func, TT       +69.8 ps                            +67.4 ps
+setup slack, func, FF       +102.4 ps                           +100.1 ps
+hold slack, func, SS/TT/FF  +29.1, +16.9, +10.3 ps              +28.3, +16.6, +10.0 ps
+hold, shift, SS/TT/FF       +10.9, +11.7, +6.6 ps               +8.5, +9.6, +4.7 ps
+gate enables, setup SS      +30.6 ps                            +41.7 ps, 1,115 gates
+gate enables, hold FF       +60.0 ps                            +57.6 ps, 1,115 gates
+IR drop                     not run                             2.51% VDD, 2.36% VSS (limit 3%)
+standard-cell power         not run                             55.74 mW (goal 63)
+total power                 not run                             270.26 mW
+==========================  ==================================  ==================================
+
+The sign-off slack figures are the worst of each mode and corner in the
+run's timing reports, and the gate figures the worst of the gate enables in
+its timing tables. The rtl check, which stopped with an error on route-r13,
+read the RTL and passed (cause and fix under "Route-r13"), and the power goal
+is met, so the pending list is empty again.
+
+Checks that passed: lock, size, design, structure, placement, coverage, crossings, grid, equiv, lvs, rtl, bench, macros, power, electrical, parasitics, slack, corners, gatesim, ir, drc, mutants, routing, exceptions, constrained, clocks, sdc, goals. Not applicable: frozen, antenna, rebuilt, levels, faults, record. The exceptions check notes the false path of the shift constraints inside one clock, whose proof is the scan flop's function (specification, section "Modes and scan"), as in earlier runs.
+
 Route-r13
 ---------
 
@@ -48,6 +92,20 @@ crossings, grid, lvs, coverage, macros, parasitics, slack, corners and power
 checks had passed.
 
 Checks that passed: lock, size, design, structure, placement, grid, lvs, bench, equiv, crossings, coverage, macros, electrical, parasitics, slack, corners, power, gatesim, ir, drc, mutants, exceptions, clocks, constrained, sdc, routing. Open: goals (the standard-cell power goal, pending). Failed: rtl, which stopped with an error while it read the RTL and compared nothing; its cause was not traced. Not applicable: rebuilt, frozen, antenna, levels, faults, record.
+
+The rtl check's error was traced after the run. Its first reader elaborated
+the pool entry as commit a08d4fd writes it, where the superblock store is the
+unpacked array ``logic [64:0] blocks [8]``, written from eight clocked blocks
+on eight gated clocks. A SystemVerilog front end takes such an array as a
+memory, here with eight write ports on eight clocks, which the check's
+mapping cannot turn into flops, and that is the ``$mem_v2`` cell of the
+error. The syntax error at rtl/decode_65b.sv:26 (a ``return`` in a function)
+comes from the check's second reader, plain Verilog, which runs after the
+first has failed, and is no fault of its own. Release 1.0 declared the store
+packed and wrote it from one clocked block. Commit 0cb3c7f declares it packed,
+with one register in each gated block. The check's own read script of this
+run (its read.ys up to ``memory_map``), run by hand on the RTL of route-r14,
+gives flops and 343 clock gates and no memory.
 
 Route-r11
 ---------
