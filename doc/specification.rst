@@ -41,26 +41,26 @@ limits that stand are listed in the integration notes and in the README.
 Release 1.1
 -----------
 
-Release 1.1 is the routed layout of run route-r13, built by the flow of
-commit c8018be from the RTL of commit a08d4fd, with the hand-off views that
-``make views`` writes from it. A CI run of commit 52b606a on a clean clone
-rebuilt its DEF bit for bit. It keeps the die, pins and pin order of release
-1.0, gates the clocks of the pool entries' superblock store and of the
-counters (section "Clock gates") and carries spare gates for metal-only
-fixes. The RTL change of commit a08d4fd rests on the run record "Power of
-release 1.0". It rests on the whole sign-off run of route-r13 (run record
-"Whole sign-off run", section "Route-r13"), whose verdict line reads:
+Release 1.1 is the routed layout of run route-r14, built by the flow of
+commit 48e9acb from the RTL of commit 84c3799, with the hand-off views that
+``make views`` writes from it. It keeps the die, pins and pin order of release
+1.0, gates the clocks of the registers that hold their value for long
+stretches and of the superblock path between superblocks (section "Clock
+gates"), and carries spare gates for metal-only fixes. The RTL changes of
+commits a08d4fd and 84c3799 rest on the run record "Power of release 1.0",
+and that of commit 0cb3c7f on the rtl check of route-r13's whole sign-off
+run (run record "Whole sign-off run", section "Route-r13"). Release 1.1 rests
+on the whole sign-off run of route-r14 (same record, section "Route-r14"),
+whose verdict line reads:
 
 ::
 
-    SIGNOFF FAIL gfpt_demap (not signed off): 26 passed; failed: rtl; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gfpt_demap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Release 1.1 is not signed off. Sign-off's rtl check stopped with an error
-while it read the RTL, which now instantiates the kit's clock gate cell, and
-compared nothing; it passed on release 1.0's RTL, and the cause was not
-traced. The equivalence check of the final netlist with the RTL passed on
-route-r13 and stands in. The standard-cell power goal is missed (section
-"Power") and stands in the pending list. Every other check passed.
+Release 1.1 is signed off, with an empty pending list. A CI run of commit
+0a8b34f on a clean clone rebuilt its DEF bit for bit. The first layout of
+release 1.1, route-r13, ended SIGNOFF FAIL on the rtl check and the power
+goal (same record, section "Route-r13"), and release 1.0 stays as built.
 
 RTL freeze
 ----------
@@ -69,6 +69,15 @@ The RTL is frozen from the commit that adds this section. From here an RTL
 change needs a reason from a report, a review or a failing test, and its
 commit names that reason. The outline under Floorplan is frozen with it. The
 testbench, constraints and layout scripts may still change.
+
+Registers are declared packed. A SystemVerilog front end takes an unpacked
+array as a memory, with one write port for each clocked block that writes it,
+and sign-off's rtl check could map none of the eight write ports of the pool
+entry store on eight gated clocks to flops (whole sign-off run of route-r13).
+A register written on several gated clocks is therefore one packed register
+in each generate block. Unpacked arrays that one clocked block writes on one
+clock (synchronizer stages, the packer's groups, the register engine's event
+inputs) predate this rule and map to flops, so they stand.
 
 Clocks
 ------
@@ -667,7 +676,8 @@ die                       the core with a margin of 2.16 um on each side:
 placed utilization        65.0% after the clock tree and its repairs
                           (cells, taps and macros over the core)
 release 1.1               the same core and die, which the gated netlist
-                          fills to 58.5% at synthesis
+                          fills to 58.0% at synthesis (route-r14; 58.5%
+                          in route-r13)
 ========================= ==================================================
 
 Data flows from west to east. The ten context macros stand in four columns
@@ -704,10 +714,14 @@ in the pool entries, less about 0.8 mW for the gates themselves, so the
 expected 62.5 mW leaves little margin.
 The project's sign-off configuration holds the target as a goal. The macro
 part follows the macros' Liberty and the estimates of the power limits, not
-the workload, and the target leaves it out. Release 1.1 measured 66.1 mW
-(run route-r13), 26.8% below release 1.0, so the target is missed by 3.1 mW
-and stands in the pending list. The record's section "Release 1.1" gives the
-causes and what is left to gate.
+the workload, and the target leaves it out. The first gated layout, route-r13,
+measured 66.1 mW, 26.8% below release 1.0, and missed the target by 3.1 mW,
+because the superblock path and the small load enables still switched in
+every cycle. The record's section "Superblock path and small enables" puts the
+second gating round at about 12.5 mW more, and route-r14 measures 55.7 mW,
+38.3% below release 1.0, so the target is met with 7.3 mW in hand. The clock
+group rose by 1.9 mW with the copies of the gates that placement makes, which
+the record's section "Route-r14" gives with the other groups.
 
 Clocking
 --------
@@ -723,6 +737,16 @@ allowed to copy them. ``core_clk`` has one tree from the
 north pin, with an insertion delay of at most 380 ps and a skew of at most
 60 ps over the registers. Registers on port paths stay within 30 ps of the mean
 arrival at every corner.
+
+Placement spreads the registers behind one clock gate over the whole pool,
+because it groups the pool's registers by bit and not by entry, and a gate's
+tree then fans out across the pool from the gate. After placement each gate
+therefore gets a copy in every further 60 um bin that holds some of its
+registers, placed at their middle and sharing the gate's clock, enable and
+test enable, so that every gated tree stays local. On route-r13's placement
+this took global-route overflow from 406 to 130 and the core clock wire from
+116.6 to 76.1 mm, and on route-r14's the overflow from 777 to 453 (run record
+"Clock gates and spare cells").
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -796,30 +820,64 @@ committed table differs from it.
 Clock gates
 ~~~~~~~~~~~
 
-Two register groups hold their value for long stretches and have gated
-clocks. Each gate is the kit's integrated clock gate ``ICGx2_ASAP7_75t_L``
-behind the ``clock_gate`` wrapper. It latches the enable while the clock is
-low, so the gated clock cannot glitch, and its test enable is on ``scan_en``,
-so every gate is open while the chains shift.
+Register groups that hold their value for long stretches have gated clocks.
+Each gate is the kit's integrated clock gate ``ICGx2_ASAP7_75t_L`` behind the
+``clock_gate`` wrapper. It latches the enable while the clock is low, so the
+gated clock cannot glitch, and its test enable is on ``scan_en``, so every
+gate is open while the chains shift. Every enable comes from registers within
+a few gates, because a gate must see it earlier than its flops see their D.
 
-=================================== ============ ========= ==========================
-Registers                           Gates        Flops     Enable
-=================================== ============ ========= ==========================
-pool entry block, flag and octets   160, eight   65 each   the entry's load
+=================================== ============== ======== ===========================
+Registers                           Gates          Flops    Enable
+=================================== ============== ======== ===========================
+pool entry block, flag and octets   160, eight     65 each  the entry's load
                                     an entry
-pool entry client, uncorrectable    the first    6         the entry's load
+pool entry client, uncorrectable    the first      6        the entry's load
 flag                                block's
-counter, four a client, one for     97           16 each   an event, a clear or the
-the lane                                                   reset
-=================================== ============ ========= ==========================
+pool entry current and rest         20             16 each  load or advance
+channel block register              6              72 each  take
+channel selection and busy          6              21 each  reset, assignment, kill or
+                                                            last take
+lane block register                 1              541      ``as_valid`` and
+                                                            ``as_complete``
+syndrome stage                      1              541      ``block_valid``
+correction stage                    1              525      ``syndrome_valid``
+lane context tail, one a client     24             24 each  the client's word taken
+packer carry, one a client          24             27 each  accept
+counter, four a client, one for     97             16 each  an event, a clear or the
+the lane                                                    reset
+register engine command             1              21       a request taken in idle
+register engine configuration       1              240      reset or an accepted
+                                                            provisioning write
+register engine access results      1              45       the access state
+=================================== ============== ======== ===========================
 
-The 257 gates cover 12,072 of the 28,499 flops. The run record "Power of release
-1.0" gives the load share of every register group on the workload. A pool
-entry loads a superblock in 1.0% of the cycles, and a counter changes in fewer
-than one cycle in a thousand, and together they drew 28.6 mW of the 90.3 mW of
-standard-cell power of release 1.0. Every other enable of the design is worth
-under 1.4 mW, about 5 mW together over some 150 small groups, so those
-registers keep their hold multiplexers on the free clock.
+The 343 gates cover 16,087 of the 28,499 flops in the routed netlist of
+route-r14. The run record "Power of
+release 1.0" gives the load share of every register group on the workload. A
+pool entry loads a superblock in 1.0% of the cycles, and a counter changes in
+fewer than one cycle in a thousand, and together they drew 28.6 mW of the 90.3
+mW of standard-cell power of release 1.0. They were gated first. The
+superblock path loads the assembler's output in every cycle, although a
+superblock completes in 0.209 of the cycles of the workload, so its three
+stages and the logic and bus behind them switched in every cycle. The record's
+section "Superblock path and small enables" puts the second round at about
+12.5 mW, and gates each small group whose gate saves at least five times its
+own 3 uW.
+
+The superblock path holds its last superblock between superblocks, and every
+reader takes it only with the valid of its stage:
+
+- the syndrome and correction stages load on the valid of the stage before
+- the pool writes an entry only when ``sb_valid`` is high, and the entry's
+  block order and the dependency row load only with it
+- the drop report's client is read by the counters only with its valid
+- the register engine reads ``sb_client``, ``sb_corrected`` and
+  ``sb_uncorrectable`` only with ``sb_valid``, registered beside them
+
+The block register's gate also opens on a superblock that is then discarded,
+because ``as_complete`` is registered and the discard flag comes late from the
+context bank.
 
 These stay ungated:
 
@@ -831,6 +889,13 @@ These stay ungated:
 - the port registers. The slot input registers load whenever a slot is valid,
   which at full load is every cycle, and a gate would move their clock against
   the 30 ps band that the port budgets rest on.
+- the egress write pointers, whose enable (a complete word written) comes out
+  of the end of the packer's word logic, too late for a gate
+- groups of one or two flops a client (the packer's carry count, superblock
+  state and fill flag, the lane context's fresh flags), where a gate saves
+  less than its own cost
+- the lane context's write-back bank and last word, and the rest of the lane
+  pipeline, which load in every cycle
 
 The tree runs through the gates, and the tree builder balances each gated
 branch against the free ones, so insertion delay, skew and the 30 ps band are
@@ -878,16 +943,22 @@ through every chain of the laid-out netlist and compares every bit.
 
 In the shift mode every domain runs on ``scan_clk``, so the port budgets and
 the functional crossings count from one mean arrival, which the core tree
-sets. The tile and register trees are shorter, so a chain of buffers ahead of
+sets. ``scan_clk`` reaches the five muxes over a trunk of its own, a root
+buffer beside the pin and one branch of BUFx12f buffers for each mux. Every
+branch has the length of the longest, so the five branch delays agree within
+5 ps at SS and FF, and each branch ends in a buffer that drives only its mux,
+so a delay chain at one mux moves no other domain. The tile and register trees are shorter, so a chain of buffers ahead of
 the scan input of each of their clock muxes holds ``scan_clk`` back. The buffers are on the scan side of the mux only, so the functional mode does
 not see them. The balance stage holds the functional clock ports constant,
 because the shift constraints time them as data through the mux, and adds
 buffers in measured batches until each domain's mean arrival, averaged over SS
-and FF, lies within half a buffer of the mean of all registers. The stage holds
+and FF, lies within half a buffer of the mean arrival of the core domain's
+registers. The mean of all registers settles there once the other domains sit
+on it, while a target taken from all registers would move with every buffer. The stage holds
 every cell placed before it where it is, so that the functional trees do not
 move. A buffer chain scales from FF to SS by about 1.9 and the core tree by
-about 1.5, so the domains end up to 15 ps from the mean at either corner (run
-route-r10). A hold repair in the shift mode follows the balance, and a second
+about 1.5, so the domains end up to 15 ps from the mean at either corner (10.1
+ps at SS and 6.3 ps at FF in run route-r14). A hold repair in the shift mode follows the balance, and a second
 ECO on the routed design repairs the shift-mode hold of the ends that still
 miss, without resizing any cell (run record "Closure"). Four more ECO stages
 follow, each in a session of one mode at one corner, because the port budgets
