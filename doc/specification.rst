@@ -42,12 +42,12 @@ Release 1.1
 -----------
 
 Release 1.1 is the routed layout of run route-r14, built by the flow of
-commit 48e9acb from the RTL of commit 84c3799, with the hand-off views that
+commit 48e9acb from the RTL of commit 37703bb, with the hand-off views that
 ``make views`` writes from it. It keeps the die, pins and pin order of release
 1.0, gates the clocks of the registers that hold their value for long
 stretches and of the superblock path between superblocks (section "Clock
 gates"), and carries spare gates for metal-only fixes. The RTL changes of
-commits a08d4fd and 84c3799 rest on the run record "Power of release 1.0",
+commits a08d4fd and 37703bb rest on the run record "Power of release 1.0",
 and that of commit 0cb3c7f on the rtl check of route-r13's whole sign-off
 run (run record "Whole sign-off run", section "Route-r13"). Release 1.1 rests
 on the whole sign-off run of route-r14 (same record, section "Route-r14"),

@@ -105,7 +105,7 @@ Route-r13 missed the standard-cell power goal (66.05 mW against 63), and the
 power record ("Power of release 1.0", section "Superblock path and small
 enables") traced most of what was left to the superblock path, whose three
 registers loaded in every cycle, and to small load enables. The RTL of commit
-84c3799 holds each stage of the path between superblocks with one gate on its
+37703bb holds each stage of the path between superblocks with one gate on its
 registered valid and gates the small enables that save more than five times a
 gate's cost (specification, section "Clock gates"). Synthesis gives 343 gates
 and 132,264 cells (28,334.4 um2) against 257 and 134,518 (28,563 um2). The

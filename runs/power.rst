@@ -467,7 +467,7 @@ but the tail stores, and the pad-block compare. No gate was written or simulated
 Route-r14
 ---------
 
-Route-r14 is the layout of the second gating round (RTL of commit 84c3799,
+Route-r14 is the layout of the second gating round (RTL of commit 37703bb,
 343 gates, 772 copies of them made by placement). Its power comes from the
 power check of its whole sign-off run, build/signoff/whole_r14, on the same
 workload, and the figures below were summed by ``runs/power_sums.py`` from that

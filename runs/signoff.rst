@@ -6,7 +6,7 @@ Route-r14
 
 The whole sign-off run (``signoff run signoff/gfpt_demap.toml -j 4 --record``)
 judged the routed layout of run route-r14, release 1.1, built by the flow of
-commit 48e9acb from the RTL of commit 84c3799, in both modes at SS, TT and FF,
+commit 48e9acb from the RTL of commit 37703bb, in both modes at SS, TT and FF,
 with an empty pending list. It took 2 h 35 min (9,293 s to its last
 check), with a CI run of commit 0a8b34f beside it for 37 minutes. It wrote runs/signoff.csv.
 

@@ -42,10 +42,10 @@ SIGNOFF PASS gfpt_demap: 28 passed; not applicable: frozen, antenna, rebuilt, le
 
 Every check passed, with an empty pending list (see "What is closed and what
 is open"). The layout figures come from run route-r14, built by the flow
-of commit 48e9acb from the RTL of commit 84c3799; a CI run of commit
+of commit 48e9acb from the RTL of commit 37703bb; a CI run of commit
 0a8b34f on a clean clone rebuilt its DEF bit for bit. The bench,
 coverage and mutant figures come from sign-off's function checks on the RTL
-of commit 84c3799. Run route-r13, the first layout of release 1.1, ended
+of commit 37703bb. Run route-r13, the first layout of release 1.1, ended
 SIGNOFF FAIL on the rtl check and the power goal, and its figures stand in the
 run records.
 
@@ -69,8 +69,8 @@ stage.
 | standard-cell power | at most 63 mW on sign-off's workload (release 1.1) | 90.3 mW (52.0 sequential, 21.4 clock, 16.8 combinational) | 55.7 mW (25.0 sequential, 17.4 clock, 13.4 combinational), 38.3% below release 1.0, 7.3 mW under the goal |
 | size | about 85,000 placed instances | 157,404 synthesized cells; 177,428 standard cells and 34 macros routed | 132,264 synthesized cells; 159,825 standard cells (1,115 clock gates, 1,690 spare gates and ties) and 34 macros routed |
 | lane count | 1 to 2, planned 2 | 1, set from the first synthesis | 1 |
-| throughput | 128 payload bits per lane cycle | 128.00 | 128.00 (bench test=workload, sign-off's bench check on commit 84c3799) |
-| superblock latency | at most 13 core cycles | 13 (12 when the first group holds a character) over 2,714 superblocks, commit 3a67503 | 13 (12 when the first group holds a character), latency run on the RTL of commit 84c3799 |
+| throughput | 128 payload bits per lane cycle | 128.00 | 128.00 (bench test=workload, sign-off's bench check on commit 37703bb) |
+| superblock latency | at most 13 core cycles | 13 (12 when the first group holds a character) over 2,714 superblocks, commit 3a67503 | 13 (12 when the first group holds a character), latency run on the RTL of commit 37703bb |
 | macros | 44 at LANES = 2, 34 at LANES = 1 | 34 placed, 44 clock pins on core_clk | the same |
 | outline | at most 54,740 um2, about 1.3 to 1 at 62% | die 266.058 x 205.740 um (54,738.8 um2), core 261.738 x 201.420 um, 62.0% of the synthesized area | the same die, core and pins (drop-in check) |
 | insertion delay | at most 380 ps | 298.0 ps at SS, 196.9 ps at FF | 324.9 ps at SS, 209.1 ps at FF, registers behind the gates included |
@@ -88,7 +88,7 @@ stage.
 | views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS | all built; view check passes | all built; view check passes at SS, TT and FF (68,377 figures); the LEF matches release 1.0's pin table |
 
 The bench, coverage and mutant figures of release 1.1 come from sign-off's
-function checks on the RTL of commit 84c3799 (`make function`), with the
+function checks on the RTL of commit 37703bb (`make function`), with the
 locked testbench of release 1.0. The flow's figures of release 1.1 come from
 the flow of commit 48e9acb.
 
@@ -157,7 +157,7 @@ Closed: release 1.1, signed off by the whole sign-off run of route-r14
 review table, integration notes and the skew schedule table of route-r14
 (doc/), the reference model and its table checks (model/), the full RTL at
 LANES = 1 with its clock gates, the locked testbench of release 1.0 (all ten
-runs pass in sign-off's bench check on the RTL of commit 84c3799, coverage and
+runs pass in sign-off's bench check on the RTL of commit 37703bb, coverage and
 mutants meet their bars, and the resets run passes in four states), the
 latency simulation, the constraints for the functional and scan shift modes,
 and the flow through synthesis, floorplan on release 1.0's outline, scan,
@@ -207,7 +207,7 @@ Open:
 - The simulator's own Verilator front end fails the pool and pooldrop runs of
   the testbench, which pass under Verilator as sign-off runs it; the cause was
   not found.
-- Seven mutants survive on the RTL of commit 84c3799 (numbers 8, 10, 15, 91,
+- Seven mutants survive on the RTL of commit 37703bb (numbers 8, 10, 15, 91,
   97, 102 and 103 of this draw). They are those of release 1.0 with the
   reasons in tb/README.rst (8, 10, 15, 91, 99, 103 and 104 there), renumbered
   by the new draw. No mutant of this draw holds a clock gate open.
