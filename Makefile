@@ -22,7 +22,7 @@ TIMING_CORNERS := slow typical fast
 CORNER_TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,$(TIMING_CORNERS),$(FINAL_DIR)/timing_$(mode)_$(corner).rpt))
 
 .PHONY: all synth floorplan place cts route final gds views signoff pins picture versions FORCE
-.PHONY: ci test model-check function early floorplan-check four-state latency tools-check scan-shift clock-report skew-schedule pin-table layout-check slvt-share route-check timing-check view-check drop-in-check
+.PHONY: ci test shift-hold-trace model-check function early floorplan-check four-state latency tools-check scan-shift clock-report skew-schedule pin-table layout-check slvt-share route-check timing-check view-check drop-in-check
 .DELETE_ON_ERROR:
 
 all: final
@@ -442,6 +442,16 @@ clock-report:
 	@grep -q "off its plan at slow" $(CLOCK_DIR)/clock_report_bad.txt && grep -q "beyond 100 ps" $(CLOCK_DIR)/clock_report_bad.txt \
 	  || (tail -5 $(LOG_DIR)/clock_report_bad.log; exit 1)
 	@echo "clock report fails on a wrong plan, as it must"
+
+# shift hold trace
+# the endpoints that the shift balance stage's hold repair buffered, read again without its buffers
+TRACE_DIR := $(BUILD)/trace
+shift-hold-trace: $(CTS_DIR)/4_2_shift_balance.odb
+	@mkdir -p $(TRACE_DIR) $(LOG_DIR)
+	python3 runs/shift_hold_trace.py names --before $(CTS_DIR)/4_1_cts.def --after $(CTS_DIR)/4_2_shift_balance.def --output $(TRACE_DIR)/names.txt
+	TRACE_NAMES=$(TRACE_DIR)/names.txt TRACE_OUT=$(TRACE_DIR)/table.txt $(call layout_run,runs/shift_hold_trace.tcl) > $(LOG_DIR)/shift_hold_trace.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/shift_hold_trace.log; exit 1)
+	python3 runs/shift_hold_trace.py summary $(TRACE_DIR)/table.txt | tee $(TRACE_DIR)/summary.txt
 
 # skew schedule table
 # the committed table must be the one that the clock report writes from the final layout
