@@ -143,10 +143,100 @@ The management and reset input arcs return to within 24 ps of release 1.0's
 repair, however, found 2,470 endpoints and inserted 3,681 buffers, against 723
 and 1,107 in route-r13. A list of the endpoints under 10 ps before that repair,
 read on an earlier placement of the same RTL, held pool entry scan inputs
-(399), slot inputs (127) and lane context scan inputs (55) at its top. Why
-the count rose with the trunk was not traced. The functional hold repair of
-the clock tree stage fell from 6,058 to 3,848 buffers in the same run, and the
-clock report counts 10,986 hold buffers in all (3.71%, route-r13 3.92%).
+(399), slot inputs (127) and lane context scan inputs (55) at its top. The
+next section traces the count on route-r14 itself. The functional hold repair
+of the clock tree stage fell from 6,058 to 3,848 buffers in the same run, and
+the clock report counts 10,986 hold buffers in all (3.71%, route-r13 3.92%).
+
+Shift hold repair traced
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+runs/shift_hold_trace.tcl reads route-r14's shift balance database (the flow
+of commit 48e9acb), takes out the 3,681 hold buffers that the stage's repair
+added (runs/shift_hold_trace.py names them, as the difference between the
+stage's DEF and the clock tree stage's), and lists every shift-mode endpoint
+under the repair's margin of 10 ps as the repair saw it, on placement
+estimates at SS and FF. ``make shift-hold-trace THREADS=4`` ran it on
+route-r14's build folder and summed the list with the same script.
+The summary reads:
+
+::
+
+    slow: 32 endpoints under the margin, 18 missing hold
+    fast: 2247 endpoints under the margin, 82 missing hold
+
+    fast, every endpoint under twice the margin, by slack before the repair (ps):
+      kind                    < 0    0-2    2-4    4-6    6-8   8-10  10-12  12-14  14-16  16-18  18-20
+      scan hop                  0      0      0      9    357    996   1562   2033   5783   6596   3706
+      register to output        0     35    130    114    129    284    177     69     40     58     76
+      register to D             0      0      0      0      0      0      5     10     43     69    110
+      input to D               80     15     12     14     31     24     13      6      0      1      1
+      input to SI               2      0      3      5      2      3      2      3      0      0      0
+
+    fast, scan hops under the margin, by what stands above the two registers' clock leaves:
+      gate copy  to gate copy  (different)   627, capture minus launch: median   0.3 ps, from -10.6 to   4.2 ps
+      clock mux  to clock mux  (same     )   269, capture minus launch: median   0.9 ps, from  -8.5 to   7.6 ps
+      RTL gate   to RTL gate   (different)   221, capture minus launch: median   0.0 ps, from -10.1 to   3.4 ps
+      gate copy  to RTL gate   (different)   113, capture minus launch: median   0.2 ps, from -10.1 to   4.0 ps
+      RTL gate   to gate copy  (different)    93, capture minus launch: median  -1.0 ps, from -10.1 to   9.9 ps
+      RTL gate   to clock mux  (different)    25, capture minus launch: median   4.6 ps, from   0.7 to  11.9 ps
+      RTL gate   to RTL gate   (same     )     6, capture minus launch: median   2.4 ps, from   1.7 to   4.8 ps
+      gate copy  to clock mux  (different)     5, capture minus launch: median   5.9 ps, from   3.3 to   7.5 ps
+      clock mux  to RTL gate   (different)     2, capture minus launch: median  -1.3 ps, from  -1.8 to  -0.8 ps
+      gate copy  to gate copy  (same     )     1, capture minus launch: median   3.9 ps, from   3.9 to   3.9 ps
+      hops whose two registers share a clock leaf: 0
+      slack from 5.1 to 10.0 ps
+
+    fast, scan hops under twice the margin, by the credit for their shared clock path:
+      credit 20-24 ps:   751 hops, slack median  15.8 ps,    2 under 10 ps
+      credit 24-28 ps:  1213 hops, slack median  14.7 ps,   73 under 10 ps
+      credit 28-32 ps:  1736 hops, slack median  13.9 ps,  303 under 10 ps
+      credit 32-36 ps:  4055 hops, slack median  13.2 ps,  829 under 10 ps
+      credit 36-40 ps:  4553 hops, slack median  16.1 ps,  155 under 10 ps
+      credit 40-44 ps:  8723 hops, slack median  16.5 ps,    0 under 10 ps
+      credit 44-48 ps:    22 hops, slack median  15.8 ps,    0 under 10 ps
+
+    fast, register to output under the margin: 694, slack 0.3 to 10.0 ps, launch clock median 270.4 ps
+      ports: tile_c_data 317, tile_a_data 213, tile_b_data 164
+    fast, input ports under the margin: 191, of which missing hold:
+      slot_data 61, mgmt_wdata 10, mgmt_addr 4, scan_in 2, rst_core_n 1, rst_tx_a_n 1, rst_tx_c_n 1, rst_reg_n 1, rst_tx_b_n 1
+
+The repair itself reported 2,470 endpoints, where this reading finds 2,247 at
+FF and 32 at SS. The difference was not traced. The list shows the following.
+
+- Only 82 endpoints miss hold at FF, and all are input ports, which launch at
+  their input delay on the mean arrival of ``scan_clk``: 61 slot data
+  inputs, 14 management inputs, the five reset inputs and two scan inputs.
+- 1,362 are scan hops, one register's QN to the next one's SI, and none of
+  them misses hold: their slack lies between 5.1 and 10.0 ps. Skew is not the
+  cause, since their capture and launch clocks differ by a median of 0.3 ps.
+  None of them has both registers on one clock leaf. Against the 5% derates,
+  a hop gets back the part of the clock path that its two registers share
+  (common-path credit). The 8,745 hops that get 40 to 48 ps back at FF, whose
+  registers part at or near their leaves, never come under 10 ps. The hops
+  with 20 to 40 ps back give all 1,362. Of these, 1,086 join registers behind
+  different gates or muxes, and 838 have a gate copy on at least one side.
+  The copies, new in route-r14, split the registers of a pool gate into
+  groups of 60 um, so more chain neighbours part above their leaves.
+- 694 are the tile data outputs, with 0.3 to 10.0 ps. Their registers now
+  launch at the core domain's mean (a median of 270.4 ps at FF). Route-r13's
+  balance left the tile domains 50 to 140 ps late (section "Scan clock
+  trunk"), which held those outputs away from the bound.
+
+So most of the count comes from the margin, not from misses. The scan hops'
+slack starts at 5 ps and grows dense above 6 ps (1,353 hops from 6 to 10 ps,
+1,562 from 10 to 12), so each picosecond of margin or of lost credit moves
+hundreds of hops across it. Route-r14 adds two causes: the trunk's balance
+brings the tile outputs in, and the gate copies add the hops that part
+above their leaves. Route-r13's databases are no longer on this machine, so
+its hops were not read the same way. The rise from 723 endpoints is therefore
+explained only as far as this route-r14 reading shows.
+
+A shift margin of 5 ps, the functional repair's, would leave the 1,362 hops
+and most of the outputs to the flow's later rounds. It was not tried, because
+sign-off's shift hold at FF is +4.7 ps with the margin of 10 ps. Sign-off's
+help (section "closing") also reports hold inside a block read 4 to 6 ps worse
+in flat timing at a top than in the block alone.
 
 Global-route overflow
 ~~~~~~~~~~~~~~~~~~~~~

@@ -189,14 +189,20 @@ Open:
   the entries to the channels (runs/clock_gates.rst, section "Global-route
   overflow"). Detailed routing and the ECO rounds leave no violation.
 - The shift-mode hold repair of route-r14 inserts 3,681 buffers at 2,470
-  endpoints, against 1,107 at 723 in route-r13, since the scan clock trunk;
-  why was not traced. The clock report counts 3.71% of hold buffers in all,
-  under the 7% limit.
+  endpoints, against 1,107 at 723 in route-r13. A trace on route-r14's
+  database (runs/clock_gates.rst, section "Shift hold repair traced") finds
+  only 82 endpoints that miss hold, all input ports. The rest lie between 0
+  and 10 ps, under the repair's margin of 10 ps: 1,362 scan hops whose
+  registers part above their clock leaves (838 of them beside a gate copy)
+  and 694 tile data outputs, which the balance now launches at the core
+  domain's mean. Route-r13 was not read the same way, and the margin is kept,
+  since sign-off's shift hold at FF is +4.7 ps. The clock report counts 3.71%
+  of hold buffers in all, under the 7% limit.
 - Sign-off's timing has read functional setup 3.5 to 5.2 ps below the flow's
   own one-corner reading since release 1.0, partly untraced, and the ECO keeps
   8 ps in hand for it; route-r14's ECO reached 7.6 ps and the final stage
   reads 6.0 ps.
-- eqcheck gives no answer on the final netlist with the clock gate copies as
+- The equivalence checker gives no answer on the final netlist with the clock gate copies as
   they are; `make equiv` folds them into their gates first, so the copies'
   own enable wiring is taken from a trace rather than proved (tools/README.rst).
 - The specification's coding rule that registers are declared packed is
