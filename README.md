@@ -240,9 +240,12 @@ Open:
 | `make pin-table` | a comparison of the pin table in doc/integration.rst with flow/pin_order.txt, which fails on a difference |
 | `make equiv`, `make equiv-broken` | equivalence of the last netlist with the RTL, and of a broken copy, which must fail |
 | `make versions` | the versions of the implementation tools |
+| `make shift-hold-trace` | the endpoints that the shift balance stage's hold repair buffered, read again without its buffers and summed in `build/trace/summary.txt` |
 
 Build results go to `build/`, which is best made a link to a folder under
 /var/cache. Every stage reruns only when the content of its inputs changes.
+A clean build with the CI checks writes about 11 GB there, and `.ci/run`
+stops at once when fewer than 16 GB are free (`CI_DISK_GB` sets the figure).
 
 The project needs the installed `signoff` command (sign-off), OpenROAD,
 Yosys, KLayout, Verilator, Python 3 with NumPy, and the ASAP7 platform of
