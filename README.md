@@ -128,7 +128,9 @@ builds the scan clock a trunk of its own (runs/clock_gates.rst).
 
 A CI run of commit 0a8b34f on a clean clone with an empty HOME passed, "17
 passed, 0 failed", in 37 minutes with the whole sign-off run beside it, and
-rebuilt the DEF of route-r14 bit for bit.
+rebuilt the DEF of route-r14 bit for bit. CI runs of commits 7453756 and
+ce46231 on clean clones passed in the same way, in 37 and 39 minutes, each
+rebuilding the same DEF. Later commits change only comments and documents.
 
 ## Hand-off views
 
@@ -218,7 +220,8 @@ Open:
   reasons in tb/README.rst (8, 10, 15, 91, 99, 103 and 104 there), renumbered
   by the new draw. No mutant of this draw holds a clock gate open.
 - The cell count is about twice the planned size (runs/first_synthesis.rst).
-- CI took 37 minutes beside a sign-off run, against an aim of 30.
+- CI takes 37 to 39 minutes (the runs of commits 0a8b34f, 7453756 and
+  ce46231), against an aim of 30.
 
 ## Use
 
