@@ -64,11 +64,14 @@ the calendar rule below on every lane, because the egress pool is sized for it:
 
    In any 16 consecutive slots of a lane, one client holds at most 4.
 
-A valid slot whose client ID is 24 to 31, whose client is disabled, or whose
-client is bound to the other lane (``LANES`` = 2) is dropped and counted once
-in that lane's dropped-slot counter. Such a slot changes no context. A slot
-with ``slot_valid`` low is ignored and not counted. Slots are ignored while the
-core is in reset and are not counted then.
+A valid slot whose client is disabled, or whose client is bound to the other
+lane (``LANES`` = 2), is dropped and counted once in that lane's dropped-slot
+counter, so the counter reads as a count of provisioning mismatches. A valid
+slot whose client ID is 24 to 31 names no client. It is dropped as well, but
+from release 1.2 on it is not counted (releases 1.0 and 1.1 count it). None of
+these slots changes a context. A slot with ``slot_valid`` low is ignored and
+not counted. Slots are ignored while the core is in reset and are not counted
+then.
 
 Tile outputs
 ~~~~~~~~~~~~
@@ -205,7 +208,12 @@ Address         Register                      Access Reset          Notes
 0x100 + 4c + k  counter k of client c         RC     0x0000         k = 0..3
 0x180 + l       dropped slots of lane l       RC     0x0000         l < LANES
 0x1F0           LANES                         RO     LANES          1 as built
+0x1F1           REVISION                      RO     0x0102         release 1.2
 =============== ============================= ====== ============== ===========
+
+REVISION reads 0x0102 from release 1.2 on. Releases 1.0 and 1.1 read 0 at
+0x1F1, an address that they do not list, so software can tell the two rules
+for counting dropped slots apart by it.
 
 RC registers are cleared by their read. Writes to RC and RO registers are
 ignored and acknowledged with ``mgmt_rdata`` 0.
@@ -250,7 +258,9 @@ k  Event
 3  superblock dropped at the egress (pool full or buffer full)
 == ===============================================================
 
-The lane counter at 0x180 + l counts the valid slots that lane ``l`` dropped.
+The lane counter at 0x180 + l counts the valid slots that lane ``l`` dropped
+for a disabled client or for a client bound to the other lane. From release
+1.2 on it leaves out slots whose client ID is 24 to 31.
 
 Every counter is 16 bits and saturates at 0xFFFF. A value of 0xFFFF means
 65,535 events or more, and events that arrive while the counter is saturated
@@ -298,9 +308,12 @@ enable of a client                           first accepted slot decoded from
                                              the initial context (hunt)
 UPI change while enabled                     applies to every payload header
                                              checked after the access edge
-slot for a disabled client, a client bound   dropped, counted in that lane's
-to the other lane, or ID 24 to 31            dropped-slot counter, no context
+slot for a disabled client or a client       dropped, counted in that lane's
+bound to the other lane                      dropped-slot counter, no context
                                              change
+slot with client ID 24 to 31                 dropped, no context change. Not
+                                             counted from release 1.2 on
+                                             (counted in releases 1.0 and 1.1)
 refused write                                no change. ``mgmt_rdata`` returns
                                              the unchanged value
 lane change while enabled (``LANES`` = 2)    refused. Disable, move and enable

@@ -163,9 +163,12 @@ Slot acceptance
 ~~~~~~~~~~~~~~~
 
 A slot is accepted when it is valid, its client ID is below 24, the client is
-enabled and the client is bound to the slot's lane. Any other valid slot is
-dropped and counted in the lane's dropped-slot counter. A slot with
-``slot_valid`` low is neither processed nor counted.
+enabled and the client is bound to the slot's lane. A valid slot for a
+disabled client or for a client bound to the other lane is dropped and counted
+in the lane's dropped-slot counter. A valid slot whose client ID is 24 to 31
+names no client and is dropped without being counted, from release 1.2 on
+(releases 1.0 and 1.1 count it). The REVISION register tells the two rules
+apart. A slot with ``slot_valid`` low is neither processed nor counted.
 
 Delineation
 ~~~~~~~~~~~

@@ -141,7 +141,7 @@ module lane #(
     if (rst) begin
       slot_drop <= 1'b0;
     end else begin
-      slot_drop <= in_valid && !in_accept;
+      slot_drop <= in_valid && !in_accept && in_client < 5'd24;
     end
   end
 

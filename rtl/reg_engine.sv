@@ -41,6 +41,7 @@ module reg_engine
 );
 
   localparam int LANE_LIMIT = 12;
+  localparam logic [15:0] REVISION = 16'h0102;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -101,6 +102,7 @@ module reg_engine
   logic       is_counter;
   logic       is_lane_counter;
   logic       is_lanes;
+  logic       is_revision;
   logic [4:0] provision_client;
   logic [4:0] counter_client;
   logic [1:0] counter_kind;
@@ -112,6 +114,7 @@ module reg_engine
   assign is_counter       = cmd_addr[9:7] == 3'b010 && counter_client < 5'(CLIENTS);
   assign is_lane_counter  = cmd_addr[9:7] == 3'b011 && cmd_addr[6:0] < 7'(LANES);
   assign is_lanes         = cmd_addr == 10'h1F0;
+  assign is_revision      = cmd_addr == 10'h1F1;
 
   // provisioning registers
   logic [7:0] upi [CLIENTS];
@@ -513,6 +516,8 @@ module reg_engine
       end
     end else if (is_lanes) begin
       read_value = 16'(LANES);
+    end else if (is_revision) begin
+      read_value = REVISION;
     end else if (is_lane_counter) begin
       for (int l = 0; l < LANES; l++) begin
         if (cmd_addr[6:0] == 7'(l)) begin
