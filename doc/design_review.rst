@@ -112,6 +112,13 @@ Plan
      - minor
      - one dropped-slot counter a lane
      - test=provision
+   * - The dropped-slot counter mixed slots that name no client (IDs 24 to
+       31) with provisioning mismatches
+     - minor
+     - from release 1.2 on it counts only slots for a disabled client or a
+       client bound to the other lane, and REVISION (0x1F1) reads 0x0102 so
+       that software can tell the rules apart
+     - test=provision
    * - The egress read inputs on the tile clocks fail hold (about 192 inputs)
      - minor
      - hold cells on those inputs

@@ -27,6 +27,7 @@ LANE_CLIENT_LIMIT = 12
 HIGH_MARK = 80
 LOW_MARK = 48
 COUNTER_MAX = 0xFFFF
+REVISION = 0x0102
 
 HUNT, PRESYNC, SYNC = "hunt", "presync", "sync"
 
@@ -455,6 +456,8 @@ class Demapper:
             return value
         if address == 0x1F0:
             return self.lanes
+        if address == 0x1F1:
+            return REVISION
         return 0
 
     def count(self, client, index, events=1):
@@ -473,9 +476,11 @@ class Demapper:
     def slot(self, lane, valid, client, word):
         if not valid:
             return
-        if client < CLIENTS:
-            self.received[client] += 1
-        if client >= CLIENTS or not self.enabled(client) or self.lane_of(client) != lane:
+        if client >= CLIENTS:
+            # an ID of 24 to 31 is dropped and not counted (release 1.2)
+            return
+        self.received[client] += 1
+        if not self.enabled(client) or self.lane_of(client) != lane:
             self.lane_drops[lane] = min(COUNTER_MAX, self.lane_drops[lane] + 1)
             return
         start = WORD_BYTES * (self.received[client] - 1)
