@@ -168,6 +168,8 @@ def main():
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--break-register")
     parser.add_argument("--fold-gate-copies", help="instance name prefix of the clock gate copies")
+    parser.add_argument("--golden-netlist", help="a netlist in place of the reference of the RTL, as in/ref.v")
+    parser.add_argument("--paired", action="store_true", help="registers compared one to one by name")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -184,6 +186,11 @@ def main():
         text = break_gate(text, args.break_register)
 
     work = os.path.realpath(args.work)
+    if args.golden_netlist:
+        with open(args.golden_netlist) as handle:
+            golden = remove_outputs(handle.read(), top, args.remove_port)
+        with open(os.path.join(work, "in/ref.v"), "w") as handle:
+            handle.write(golden)
     netlist = f"in/{args.name}.v"
     with open(os.path.join(work, netlist), "w") as handle:
         handle.write(text)
@@ -196,7 +203,7 @@ def main():
         f"verilog_design1_top: '{top}'",
         f"verilog_design2_top: '{top}'",
         f"liberty_files: {quoted(args.libs)}",
-        "mode: replace",
+        "registers: paired" if args.paired else "mode: replace",
         "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(clocks)}",
@@ -206,7 +213,7 @@ def main():
         "control_rule: off",
         "constants: {" + ", ".join(f"{name}: 0" for name in args.constants) + "}",
         f"ignored_cells: {quoted(args.ignore_cells)}",
-        f"hints: {quoted(args.hints)}",
+        *([f"hints: {quoted(args.hints)}"] if args.hints else []),
         f"report_json: '{args.name}.json'",
         f"log_file: '{args.name}.detail.log'",
         f"budget_wall_s: {args.budget}",
