@@ -4,7 +4,7 @@ set build $::env(BUILD)
 set stage_dir $build/final
 file mkdir $stage_dir
 set_thread_count $threads
-read_db $build/route/5_8_eco_shift_fast.odb
+read_db $::env(FINAL_SOURCE)
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 

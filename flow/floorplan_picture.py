@@ -14,6 +14,8 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--output", required=True)
 parser.add_argument("--width", type=int, default=1000)
 parser.add_argument("--lef", nargs="*", help="cell views, by default those of the ASAP7 platform in FLOW_HOME")
+parser.add_argument("--mark", help="file of 'cell NAME' lines, such as the spare gates that an ECO uses, drawn ringed")
+parser.add_argument("--mark-text", default="spare gates used by the ECO")
 arguments = parser.parse_args()
 
 # cell sizes
@@ -159,7 +161,7 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("floorplan")
 layer = {}
-for number, name in enumerate([group[0] for group in groups] + ["core", "die", "macro", "pin", "text"]):
+for number, name in enumerate([group[0] for group in groups] + ["core", "die", "macro", "pin", "mark", "text"]):
     layer[name] = layout.layer(number + 1, 0)
 
 def box(x0, y0, x1, y1):
@@ -203,6 +205,23 @@ for name, cell in macros.items():
     number = re.search(r"g_macro\[(\d+)\]", name) or re.search(r"g_client\[(\d+)\]", name)
     label(number.group(1), outline.center().x, outline.center().y, center, middle)
 
+# marked cells, each in a ring that stays visible at the picture's scale
+marked = []
+if arguments.mark:
+    with open(arguments.mark) as marks:
+        for line in marks:
+            words = line.split()
+            if len(words) == 2 and words[0] == "cell":
+                if words[1] not in cells:
+                    sys.exit("floorplan picture: %s marks %s, which the DEF lacks" % (arguments.mark, words[1]))
+                marked.append(words[1])
+    if not marked:
+        sys.exit("floorplan picture: %s marks no cell" % arguments.mark)
+for name in marked:
+    center_point = footprint(*cells[name]).center()
+    top.shapes(layer["mark"]).insert(ring(box(center_point.x - 2.5, center_point.y - 2.5,
+                                              center_point.x + 2.5, center_point.y + 2.5), 0.6))
+
 # pins as ticks outside the die, and a name for each group of ports along an edge
 port_groups = [("slot", "slot"), ("tile_a", "tile a"), ("tile_b", "tile b"), ("tile_c", "tile c"),
                ("tx_clk_a", "tile a"), ("tx_clk_b", "tile b"), ("tx_clk_c", "tile c"),
@@ -242,9 +261,13 @@ for (edge, text), places in spans.items():
 # legend in three columns below the die
 margin = 24.0
 entries = [(group[0], group[1]) for group in groups] + [("macro", "macros, by context slice and by client")]
+if marked:
+    entries += [(None, None), ("mark", arguments.mark_text)]
 columns = 3
 legend_top = die_box.bottom - 12
 for index, (key, text) in enumerate(entries):
+    if key is None:
+        continue
     x = die_box.left - margin + 4 + (index % columns) * (die_box.width() + 2 * margin) / columns
     y = legend_top - (index // columns) * 9
     top.shapes(layer[key]).insert(box(x, y - 5, x + 7, y))
@@ -257,7 +280,8 @@ view = lay.LayoutView()
 view.show_layout(layout, False)
 view.clear_layers()
 styles = {group[0]: (group[2], group[2], 0) for group in groups}
-styles.update({"core": (0x999999, 0x999999, 0), "die": (0, 0, 0), "macro": (0, 0xeeeeee, 2), "pin": (0, 0, 0), "text": (0, 0, 0)})
+styles.update({"core": (0x999999, 0x999999, 0), "die": (0, 0, 0), "macro": (0, 0xeeeeee, 2), "pin": (0, 0, 0),
+               "mark": (0xdd0000, 0xdd0000, 0), "text": (0, 0, 0)})
 for name in layer:
     node = lay.LayerPropertiesNode()
     node.source = "%d/0" % layout.get_info(layer[name]).layer
@@ -285,3 +309,5 @@ for key, text, colour, pattern in groups:
     print("floorplan picture: %-30s %7d cells" % (text, counts[key]))
 print("floorplan picture: %d gates took the unit of their neighbours, %d reached no named register, %d macros, %d pins"
       % (inferred, len(unplaced), len(macros), sum(1 for name, position in pins if name not in ("VDD", "VSS"))))
+if marked:
+    print("floorplan picture: %d cells marked from %s" % (len(marked), arguments.mark))

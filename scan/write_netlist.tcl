@@ -1,2 +1,2 @@
-read_db $::env(BUILD)/place/3_3_detail_place.odb
-write_verilog $::env(BUILD)/scan/placed.v
+read_db $::env(PLACED_DB)
+write_verilog $::env(PLACED_NETLIST)
