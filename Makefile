@@ -113,6 +113,8 @@ $(BASE_TREE)/Makefile: $(BASE_DIR)/commit.sha
 # the tree's make gets none of this make's flags and variables
 BASE_MAKE = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(BASE_TREE) BUILD=build THREADS=$(THREADS)
 
+base_def_check = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(BASE_DEF_SUM))"
+
 # the tree is fixed by its commit, so each stage of it is made once
 BASE_STAGES := floorplan place cts route
 $(foreach stage,$(BASE_STAGES),$(BASE_DIR)/$(stage).done): $(BASE_DIR)/%.done: $(BASE_TREE)/Makefile
@@ -123,8 +125,7 @@ $(BASE_STAGES): %: $(BASE_DIR)/%.done
 $(BASE_DIR)/final.done: $(BASE_TREE)/Makefile $(BASE_DEF_SUM)
 	$(BASE_MAKE) final
 	@test -f $(BASE_FINAL)/$(DESIGN).def || { echo "base: no DEF $(BASE_FINAL)/$(DESIGN).def" >&2; exit 1; }
-	@test "$$(sha256sum < $(BASE_FINAL)/$(DESIGN).def | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(BASE_DEF_SUM))" \
-	  || { echo "base: $(BASE_FINAL)/$(DESIGN).def is not route-r14's DEF ($(BASE_DEF_SUM))" >&2; exit 1; }
+	@$(call base_def_check,$(BASE_FINAL)/$(DESIGN).def) || { echo "base: $(BASE_FINAL)/$(DESIGN).def is not route-r14's DEF ($(BASE_DEF_SUM))" >&2; exit 1; }
 	@echo "base: $(BASE_FINAL)/$(DESIGN).def is route-r14's DEF, as $(BASE_DEF_SUM) gives it"
 	@touch $@
 base: $(BASE_DIR)/final.done
@@ -167,8 +168,11 @@ ROUTED := $(ECO_DIR)/7_1_eco_route
 $(ECO_DIR)/eco_report.txt: $(ROUTED).odb flow/eco_report.py
 	python3 flow/eco_report.py --base-def $(BASE_FINAL)/$(DESIGN).def --eco-def $(ROUTED).def --patch $(ECO_DIR)/patch.txt --output $@
 
-# the derivation must stop on a spare farther than its limit, and the report on a moved cell
+# the base check must fail on a DEF that is not route-r14's, the derivation on a spare farther than
+# its limit, and the report on a moved cell
 eco-check: $(ECO_DIR)/eco_report.txt
+	@if $(call base_def_check,$(ROUTED).def); then echo "eco check: the base check passed the ECO's DEF" >&2; exit 1; fi
+	@echo "eco check: the base check fails on the ECO's DEF, which is not route-r14's, as it must"
 	@if $(call eco_patch_run,$(ECO_WORK)/points.txt,$(ECO_DIR)/patch_far.txt) --limit-um 1 > $(ECO_DIR)/patch_far.log 2>&1; then \
 	  echo "eco check: the derivation passed a limit of 1 um" >&2; exit 1; fi
 	@grep "^eco patch: the nearest free spare .* over 1.0 um" $(ECO_DIR)/patch_far.log || (tail -5 $(ECO_DIR)/patch_far.log; exit 1)
