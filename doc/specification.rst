@@ -62,6 +62,28 @@ Release 1.1 is signed off, with an empty pending list. A CI run of commit
 release 1.1, route-r13, ended SIGNOFF FAIL on the rtl check and the power
 goal (same record, section "Route-r13"), and release 1.0 stays as built.
 
+Release 1.2
+-----------
+
+Release 1.2 counts only provisioning mismatches in the lane's dropped-slot
+counter and adds the REVISION register (section "Slot acceptance" and the
+interface description, sections "Payload slots" and "Registers"). Its RTL is
+that of commit 9afef0c, whose change after the freeze states the ECO in full.
+It is run eco-r1, a metal-only ECO on the routed layout of release 1.1, run
+route-r14, rebuilt from commit b8a633b, with 18 of release 1.1's spare gates
+rewired and no cell added, moved or resized, and it is built by the flow of
+commit 30e964e (run record "Metal-only ECO of release 1.2"). Release 1.2 rests
+on the whole sign-off run of eco-r1 (run record "Whole sign-off run", section
+"Eco-r1"), whose verdict line reads:
+
+::
+
+    SIGNOFF PASS gfpt_demap: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 1.2 is signed off, with an empty pending list. CI runs of commits
+30e964e and 017688b on clean clones rebuilt route-r14 and eco-r1 bit for bit.
+Release 1.1 stays signed off as route-r14, and release 1.0 as route-r11.
+
 RTL freeze
 ----------
 

@@ -31,6 +31,7 @@ route-r11   ECO, one corner a session   177,428    +7.8 (5)  0.0          +7.5  
 route-r12   clock gates, spare gates    173,225    +8.0 (5)  0.0          +5.3    224       0       25,246 um2
 route-r13   scan stitch by gate         162,552    +8.4 (5)  0.0          +5.2    351       0       24,360 um2
 route-r14   superblock path gated       159,825    +6.0 (5)  0.0          +6.6    453       0       24,226 um2
+eco-r1      metal-only ECO of 1.2       159,825    +5.8 (5)  0.0          +6.6    453 (6)   0       24,226 um2
 ==========  ==========================  =========  ========  ===========  ======  ========  ======  ==========
 
 Synthesis slack is the synthesis tool's own layout estimate, with ideal clocks.
@@ -43,7 +44,8 @@ Cells of route-r9 to route-r14 count standard cells without taps and fill, and
 leave out the 34 macros. (5) worst setup slack on extracted wires, read in the
 flow with one corner loaded; hold of route-r11 is the worst of both modes at
 SS, TT and FF, read the same way, and so is that of route-r12 to route-r14.
-(1) against the 640 ps that synthesis is given for core_clk. Placement slack
+(6) the base's global route; the ECO routes its nets incrementally on
+route-r14's routed database. (1) against the 640 ps that synthesis is given for core_clk. Placement slack
 is read after detailed placement with ideal clocks and no repair. Hold is not
 read before the clock tree. Placed cell area counts the scan flops, so it
 differs from the synthesis figure.
@@ -64,8 +66,9 @@ The records:
   buffers at the scan inputs and the stitch that removed them, the second
   gating round, the scan clock trunk and the gate copies against the
   global-route overflow.
-- ``signoff.rst``: the whole sign-off run of route-r5 and the partial runs
-  of route-r6.
+- ``signoff.rst``: the whole sign-off runs, from route-r5 to eco-r1.
+- ``eco_release_1_2.rst``: the metal-only ECO of release 1.2 on route-r14,
+  its base, patch, routing, wires and the timing of the rewired registers.
 - ``route_r6_r7.rst``: port buffers, the scan clock held back at the shorter
   trees, the register tree delayed for the schedule, macro-pin nets kept
   below M5 in the ECO, and the corrected shift balance that was not kept.

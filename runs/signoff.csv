@@ -6,12 +6,12 @@ gfpt_demap,core_area_um2,52719.3
 gfpt_demap,die_area_um2,54738.8
 gfpt_demap,excepted_endpoints,1429
 gfpt_demap,exceptions,16
-gfpt_demap,hold_slack_ns,0.004657
+gfpt_demap,hold_slack_ns,0.005825
 gfpt_demap,max_delays_ns,0.709
 gfpt_demap,period_ns,0.709
 gfpt_demap,power_mw,270.258
-gfpt_demap,setup_slack_ns,0.003908
-gfpt_demap,standard_cell_power_mw,55.7361
-gfpt_demap,synth_cells,132230
+gfpt_demap,setup_slack_ns,0.002911
+gfpt_demap,standard_cell_power_mw,55.7366
+gfpt_demap,synth_cells,133231
 gfpt_demap,timed_endpoints,121880
-gfpt_demap,wire_length_um,1.37885e+06
+gfpt_demap,wire_length_um,1.37933e+06

@@ -1,6 +1,61 @@
 Whole sign-off run
 ==================
 
+Eco-r1
+------
+
+The whole sign-off run (``signoff run signoff/gfpt_demap.toml -j 4 --record``)
+judged run eco-r1, release 1.2, the metal-only ECO of route-r14 built by the
+flow of commit 30e964e, in both modes at SS, TT and FF, with the frozen check
+against route-r14 as rebuilt from commit b8a633b and an empty pending list.
+It ran on commit 6a7b778, whose changes after 30e964e touch no input of the
+layout, and took 2 h 18 min (8,202 s to its last check), with CI runs of
+commits 30e964e and 017688b beside it. It wrote runs/signoff.csv.
+
+::
+
+    PASS  equiv        6 of 6 items passed, 596 s
+    PASS  frozen       14 of 14 items passed, 912 s
+    PASS  slack        36 of 36 items passed, 3927 s
+    PASS  rtl          7 of 7 items passed, 4396 s
+    PASS  power        8 of 8 items passed, 4465 s
+    PASS  ir           2 of 2 items passed, 5221 s
+    PASS  drc          3 of 3 items passed, 7016 s
+    PASS  routing      5 of 5 items passed, 8136 s
+    PASS  mutants      2 of 2 items passed, 8202 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... power_mw=270.26 period_ns=0.709 setup_slack_ns=0.002911 hold_slack_ns=0.005825 ... cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=42 ...
+    SIGNOFF PASS gfpt_demap: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==========================  ==================================  ==================================
+Figure                      flow, one corner a session          sign-off
+==========================  ==================================  ==================================
+setup slack, func, SS       +5.8 ps                             +2.9 ps (in_data[125])
+setup slack, func, TT       +71.3 ps                            +68.9 ps
+setup slack, func, FF       +102.6 ps                           +100.1 ps
+hold slack, func, SS/TT/FF  +29.1, +16.9, +10.3 ps              +28.3, +16.6, +10.0 ps
+hold, shift, SS/TT/FF       +12.4, +10.2, +6.6 ps               +10.4, +9.6, +5.8 ps
+gate enables, setup SS      +30.6 ps                            +41.7 ps, 1,115 gates
+gate enables, hold FF       +60.0 ps                            +57.6 ps, 1,115 gates
+IR drop                     not run                             2.51% VDD, 2.36% VSS (limit 3%)
+standard-cell power         not run                             55.74 mW (goal 63)
+total power                 not run                             270.26 mW
+frozen                      n/a                                 0 cells added, removed, resized
+                                                                or moved, 42 nets rerouted
+==========================  ==================================  ==================================
+
+Against route-r14, sign-off's functional setup at SS lost 1.0 ps on the same
+slot input, and shift hold at FF gained 1.1 ps. The ECO's wires do not touch
+the slot input path; both moves come from the extraction of wires beside the
+new ones. The frozen check found the base layers, placement, clock tree,
+ports, pin shapes, pin order and outline of route-r14 unchanged, and no change
+on V0 or on V7 and the layers above. Its 42 rerouted nets are the patch's 41
+and the one net whose wire the router moved (run record "Metal-only ECO of
+release 1.2"). The equiv check compared the final netlist with the netlist
+synthesized from the RTL of release 1.2, and the rtl check with that RTL.
+
+Checks that passed: lock, size, design, structure, placement, equiv, grid, bench, crossings, frozen, coverage, macros, lvs, electrical, parasitics, slack, corners, rtl, power, gatesim, ir, drc, exceptions, clocks, constrained, sdc, routing, mutants, goals. Not applicable: antenna, rebuilt, levels, faults, record. The mutant draw is that of route-r14's run, and the same seven mutants survive (8, 10, 15, 91, 97, 102 and 103); none of the draw lies in the logic that release 1.2 changed. Coverage is 99.23% of lines and 97.39% of branches, and the bench's throughput figure 128 payload bits a lane cycle.
+
 Route-r14
 ---------
 
