@@ -86,9 +86,10 @@ A client whose buffer has run below two words, for example because it is
 disabled or out of sync, sends IDLE words (K28.5 D21.4 D21.5 D21.5) of its own
 line disparity. It does the same while the core side is not ready. When this
 cuts a frame, the client first sends one EOFa (K28.5 D21.4 or D21.5, then
-D21.7 D21.7) that leaves the line negative. The restart waits until 64 words
-are stored and begins at the first stored fill word whose disparity matches
-the line. After a reset of its own tile a client sends IDLE at negative
+D21.7 D21.7) that leaves the line negative. To restart, the client discards
+stored words, one a tile cycle, up to the first stored fill word or SOF whose
+disparity matches the line, and begins there once 64 words are stored from
+that word on. So only the rest of a cut frame is lost. After a reset of its own tile a client sends IDLE at negative
 disparity at once and without an EOFa, so the line disparity may jump at that
 point.
 

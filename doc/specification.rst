@@ -222,7 +222,9 @@ discarded.
 
 The header errors in sync are counted as the interface description gives
 (section Counters). The lane's own view of sync for a client is cleared by a
-provisioning change of the client's enable or lane.
+provisioning change of the client's enable or lane. A word of the client that
+is still in the lane at that change leaves the view clear, so it is set again
+only by a word decoded from the initial context.
 
 Payload processing
 ~~~~~~~~~~~~~~~~~~
@@ -375,7 +377,7 @@ Fresh contexts
 Each lane has one fresh flag per client. It is set by an accepted provisioning
 write that changes the client's enable or lane and by a core reset. It is
 cleared at the first read of that client's context, which is the client's next
-accepted slot. That read takes the initial context in place of the macro word
+accepted slot, also when that slot is read at the access edge. That read takes the initial context in place of the macro word
 and of every bypass source. The initial context is hunt, distance 0, here set,
 phase 4, fill 0, tail 0, an empty superblock, descrambler state 0 and discard
 set. A client that is enabled therefore starts in hunt, even after a disable in
@@ -536,11 +538,15 @@ When the fill falls below two words, or the core side is not ready, the read
 side sends IDLE words of its own line disparity. If this cut a frame, it first
 sends an EOFa (K28.5 D21.4 or D21.5, then D21.7 D21.7), chosen so that the line
 ends negative. A running read side also stops at a stored word whose disparity
-differs from its line, so that the line never shows a disparity error. It
-restarts once the fill reaches 64 words, at the first stored fill word whose
-stored disparity matches its line. Together with the encoder's EOF selection
-this means that a client never waits for ever for a matching fill word after an
-enable or an underrun in mid-frame.
+differs from its line, so that the line never shows a disparity error.
+
+A stopped read side takes one stored word a tile cycle and discards it, up to
+the first stored fill word or SOF whose stored disparity matches its line. It
+restarts at that word once 64 words are stored from that word on. Only the
+rest of a frame that the line has cut is discarded, and a frame stored whole
+waits at its SOF. Together with the encoder's EOF selection this means that a
+client never waits for ever for a matching word after an enable or an underrun
+in mid-frame.
 
 A tile reset is the exception. The read side then drives IDLE at negative
 disparity at once, with no EOFa, so the line disparity may jump at that point.
@@ -548,7 +554,7 @@ disparity at once, with no EOFa, so the line disparity may jump at that point.
 Fill marks
 ~~~~~~~~~~
 
-The buffer holds 128 words, and the read side restarts at 64. HIGH_MARK is
+The buffer holds 128 words, and the read side restarts with 64 stored. HIGH_MARK is
 80 words and LOW_MARK is 48, 16 words either side of the restart fill. The
 figures are derived as follows.
 
