@@ -23,7 +23,6 @@ module egress_read #(
 
   logic [7:0]  pointer;
   logic        running;
-  logic        armed;
   logic        repeated;
   logic        in_frame;
   logic        line_rd;
@@ -80,16 +79,18 @@ module egress_read #(
   logic        advance;
   logic        stop;
   logic        start;
-  logic        armed_now;
+  logic        restart_word;
 
   assign idle = line_rd ? IDLE_POSITIVE : IDLE_NEGATIVE;
   assign cut = in_frame ? (line_rd ? EOFA_POSITIVE : EOFA_NEGATIVE) : idle;
-  assign armed_now = armed | (fill >= 8'(RESTART_MARK));
 
   // a running line stops on underrun, and also on a word whose stored
   // disparity differs from the line, so the line never shows an error
+  // a stopped line passes stored words up to a fill word or SOF of its disparity, so only the rest
+  // of a cut frame is lost, and waits there until 64 words from that word on are stored
   assign stop = running & ((fill < 8'd2) | ~rd_match);
-  assign start = ~running & armed_now & (fill >= 8'd2) & stored_fill & rd_match;
+  assign restart_word = (stored_fill | sof) & rd_match;
+  assign start = ~running & (fill >= 8'(RESTART_MARK)) & restart_word;
 
   always_comb begin
     send_stored = 1'b0;
@@ -99,9 +100,9 @@ module egress_read #(
     end else if (running) begin
       send_stored = ~stop;
       advance = ~stop & ~(stored_fill & (fill < 8'(LOW_MARK)) & ~repeated);
-    end else if (armed_now && fill >= 8'd2) begin
+    end else if (fill >= 8'd2) begin
       send_stored = start;
-      advance = 1'b1;
+      advance = start | ~restart_word;
     end
   end
 
@@ -119,7 +120,6 @@ module egress_read #(
     if (rst) begin
       pointer <= 8'd0;
       running <= 1'b0;
-      armed <= 1'b0;
       repeated <= 1'b0;
       in_frame <= 1'b0;
       line_rd <= 1'b0;
@@ -127,7 +127,6 @@ module egress_read #(
     end else begin
       pointer <= pointer_next;
       running <= far_ready & (running ? ~stop : start);
-      armed <= far_ready & ~running & armed_now & (fill >= 8'd2) & ~start;
       repeated <= running & send_stored & ~advance;
       in_frame <= send_stored & (~comma | sof | (in_frame & ~eof & ~stored_fill));
       line_rd <= line_rd ^ (^line_word);

@@ -297,11 +297,22 @@ module lane #(
   logic [2:0][15:0]  up_edge_successor;
   logic [2:0][16:0]  up_edge_exit;
 
+  // a word of the client still in the lane at a fresh pulse was read from the old context, so it
+  // leaves the lane's view of sync alone
+  logic up_stale;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       up_valid <= 1'b0;
+      up_stale <= 1'b0;
     end else begin
       up_valid <= cx_valid;
+      up_stale <= 1'b0;
+      for (int c = 0; c < 24; c++) begin
+        if (cx_valid && cx_client == 5'(c) && fresh_set[c]) begin
+          up_stale <= 1'b1;
+        end
+      end
     end
   end
 
@@ -421,7 +432,7 @@ module lane #(
       for (int c = 0; c < 24; c++) begin
         if (fresh_set[c]) begin
           in_sync[c] <= 1'b0;
-        end else if (up_valid && up_client == 5'(c)) begin
+        end else if (up_valid && !up_stale && up_client == 5'(c)) begin
           in_sync[c] <= up_next_mode == SYNC;
         end
       end

@@ -44,16 +44,18 @@ module lane_context (
       fresh <= '1;
     end else begin
       for (int c = 0; c < 24; c++) begin
-        if (fresh_set[c]) begin
-          fresh[c] <= 1'b1;
-        end else if (read_taken[c]) begin
+        if (read_taken[c]) begin
           fresh[c] <= 1'b0;
+        end else if (fresh_set[c]) begin
+          fresh[c] <= 1'b1;
         end
       end
     end
   end
 
-  assign read_fresh = |(read_match & fresh);
+  // a slot read in the cycle of the pulse was accepted on the new provisioning, so it takes the
+  // initial context and clears the flag
+  assign read_fresh = |(read_match & (fresh | fresh_set));
 
   // tail stores
   // the last three bytes of each client's latest accepted word are kept in flops and read at RD, so
@@ -84,7 +86,7 @@ module lane_context (
   always_comb begin
     tail_read = '0;
     for (int c = 0; c < 24; c++) begin
-      tail_read = tail_read | ((read_match[c] && !fresh[c]) ? tail[c] : 24'd0);
+      tail_read = tail_read | ((read_match[c] && !fresh[c] && !fresh_set[c]) ? tail[c] : 24'd0);
     end
   end
 

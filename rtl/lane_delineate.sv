@@ -383,8 +383,13 @@ module lane_delineate (
   logic [4:0] continue_bytes;
   logic [6:0] rotate_amount;
 
+  // a header that starts at byte 13, 14 or 15 ends the frame in this word although it ends in the next
+  logic header_late;
+
   assign continuing = !in_hunt;
-  assign continue_end = no_header ? 5'd16 : ((distance[3:0] >= 4'd3) ? 5'(distance[3:0] - 4'd3) : 5'd0);
+  assign header_late = distance[16:5] == 12'd0 && distance[4:0] < 5'd19;
+  assign continue_end = no_header ? (header_late ? distance[4:0] - 5'd3 : 5'd16)
+                      : ((distance[3:0] >= 4'd3) ? 5'(distance[3:0] - 4'd3) : 5'd0);
   assign check_bytes = (phase < 3'd4) ? 5'(3'd4 - phase) : 5'd0;
   assign continue_bytes = (continue_end > check_bytes) ? continue_end - check_bytes : 5'd0;
   assign continue_check = !in_hunt && phase < 3'd4 && continue_end >= check_bytes;
