@@ -7,39 +7,33 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/flow.mk
 include tools/equiv.mk
 include tools/latency_sim.mk
-include tools/eco.mk
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_COMMON := flow/settings.tcl flow/libs.tcl tools/flow.mk
-# release 1.1, the base of the metal-only ECO of release 1.2, is rebuilt from its own commit
-BASE_COMMIT := b8a633b727666b53d3af1c8f389a2dc0d3994dd9
-BASE_DIR := $(BUILD)/base
-BASE_TREE := $(BASE_DIR)/tree
-BASE_BUILD := $(BASE_TREE)/build
-BASE_FINAL := $(BASE_BUILD)/final
-BASE_DEF_SUM := flow/base_def.sha256
 SYNTH_DIR := $(BUILD)/synth
-FLOORPLAN_DIR := $(BASE_BUILD)/floorplan
-PLACE_DIR := $(BASE_BUILD)/place
-CTS_DIR := $(BASE_BUILD)/cts
-ROUTE_DIR := $(BASE_BUILD)/route
-ECO_DIR := $(BUILD)/eco
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 LOG_DIR := $(BUILD)/logs
 PYTHON_EXE ?= python3
 TIMING_CORNERS := slow typical fast
 CORNER_TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,$(TIMING_CORNERS),$(FINAL_DIR)/timing_$(mode)_$(corner).rpt))
 
-.PHONY: all synth floorplan place cts route base eco final gds views signoff pins picture versions FORCE
-.PHONY: ci test bench-r11-fails eco-check eco-paths shift-hold-trace model-check function early floorplan-check four-state latency tools-check scan-shift clock-report skew-schedule pin-table layout-check slvt-share route-check timing-check view-check drop-in-check
+.PHONY: all synth floorplan place cts route final gds views signoff pins picture versions FORCE
+.PHONY: ci test bench-r11-fails bench-r12-fails shift-hold-trace model-check function early floorplan-check four-state latency tools-check scan-shift clock-report skew-schedule pin-table layout-check slvt-share route-check timing-check view-check drop-in-check
 .DELETE_ON_ERROR:
 
 all: final
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
-eco: $(ECO_DIR)/7_1_eco_route.odb
-final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(CORNER_TIMING_REPORTS) $(FINAL_DIR)/route.png $(FINAL_DIR)/floorplan.png views \
-  $(ECO_DIR)/eco_report.txt
+floorplan: $(FLOORPLAN_DIR)/2_3_scan_swap.odb
+place: $(PLACE_DIR)/3_3_detail_place.odb $(PLACE_DIR)/place.png
+
+cts: $(CTS_DIR)/4_2_shift_balance.odb
+route: $(ROUTE_DIR)/5_8_eco_shift_fast.odb
+final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(CORNER_TIMING_REPORTS) $(FINAL_DIR)/route.png $(FINAL_DIR)/floorplan.png views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 views: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN).v \
@@ -52,7 +46,7 @@ versions:
 
 # installed commands that the project needs
 tools-check:
-	@for tool in $(TOOL_COMMANDS) signoff openroad yosys verilator klayout git z3; do \
+	@for tool in $(TOOL_COMMANDS) signoff openroad yosys verilator klayout git; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
 
 # content stamps
@@ -95,114 +89,118 @@ pin-table:
 	@grep "^[-+]west .*slot_data" $(BUILD)/pin_table_bad.log
 	@echo "pin table check fails on a copy with the slot data pins reversed, as it must"
 
-# base of the ECO
-# release 1.1's tree, taken from the history, builds its own layout in its own build folder; a clone
-# without that commit, or a rebuilt DEF that is not route-r14's, stops here
-$(BASE_DIR)/commit.sha: FORCE
-	@mkdir -p $(@D)
-	@echo $(BASE_COMMIT) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+# floorplan, power grid, scan flops
+$(FLOORPLAN_DIR)/2_1.sha: $(SYNTH_DIR)/$(DESIGN).v flow/pin_order.txt FORCE
+	$(call stamp,$(SYNTH_DIR)/$(DESIGN).v flow/pin_order.txt flow/floorplan.tcl flow/floorplan.py constraints/func.sdc $(FLOW_COMMON))
 
-$(BASE_TREE)/Makefile: $(BASE_DIR)/commit.sha
-	@git cat-file -e $(BASE_COMMIT)^{commit} 2> /dev/null || { echo "base: commit $(BASE_COMMIT) of release 1.1 is not in this clone's history (a shallow clone needs git fetch --unshallow)" >&2; exit 1; }
-	rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
-	@# the archive dates its files at the commit, older than the stamp above
-	@touch $@
+$(FLOORPLAN_DIR)/2_1_floorplan.odb: $(FLOORPLAN_DIR)/2_1.sha
+	$(call layout_run,flow/floorplan.tcl) > $(LOG_DIR)/2_1_floorplan.log 2>&1 || (tail -20 $(LOG_DIR)/2_1_floorplan.log; exit 1)
+	@grep "^floorplan:" $(LOG_DIR)/2_1_floorplan.log
 
-# the tree's make gets none of this make's flags and variables
-BASE_MAKE = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(BASE_TREE) BUILD=build THREADS=$(THREADS)
+$(FLOORPLAN_DIR)/2_2.sha: $(FLOORPLAN_DIR)/2_1_floorplan.odb FORCE
+	$(call stamp,$(FLOORPLAN_DIR)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON))
 
-base_def_check = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(BASE_DEF_SUM))"
+$(FLOORPLAN_DIR)/2_2_pdn.odb: $(FLOORPLAN_DIR)/2_2.sha
+	$(call layout_run,flow/pdn.tcl) > $(LOG_DIR)/2_2_pdn.log 2>&1 || (tail -20 $(LOG_DIR)/2_2_pdn.log; exit 1)
 
-# the tree is fixed by its commit, so each stage of it is made once
-BASE_STAGES := floorplan place cts route
-$(foreach stage,$(BASE_STAGES),$(BASE_DIR)/$(stage).done): $(BASE_DIR)/%.done: $(BASE_TREE)/Makefile
-	$(BASE_MAKE) $*
-	@touch $@
-$(BASE_STAGES): %: $(BASE_DIR)/%.done
+$(FLOORPLAN_DIR)/2_3.sha: $(FLOORPLAN_DIR)/2_2_pdn.odb FORCE
+	$(call stamp,$(FLOORPLAN_DIR)/2_2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON))
 
-$(BASE_DIR)/final.done: $(BASE_TREE)/Makefile $(BASE_DEF_SUM)
-	$(BASE_MAKE) final
-	@test -f $(BASE_FINAL)/$(DESIGN).def || { echo "base: no DEF $(BASE_FINAL)/$(DESIGN).def" >&2; exit 1; }
-	@$(call base_def_check,$(BASE_FINAL)/$(DESIGN).def) || { echo "base: $(BASE_FINAL)/$(DESIGN).def is not route-r14's DEF ($(BASE_DEF_SUM))" >&2; exit 1; }
-	@echo "base: $(BASE_FINAL)/$(DESIGN).def is route-r14's DEF, as $(BASE_DEF_SUM) gives it"
-	@touch $@
-base: $(BASE_DIR)/final.done
+$(FLOORPLAN_DIR)/2_3_scan_swap.odb: $(FLOORPLAN_DIR)/2_3.sha
+	$(call layout_run,flow/scan_swap.tcl) > $(LOG_DIR)/2_3_scan_swap.log 2>&1 || (tail -20 $(LOG_DIR)/2_3_scan_swap.log; exit 1)
+	@grep "^scan swap:" $(LOG_DIR)/2_3_scan_swap.log
 
-# metal-only ECO
-# the patch is derived from the new synthesized netlist and the base's routed netlist, and must be
-# the committed one
-ECO_PATCH := flow/eco_patch.txt
-ECO_LIMIT_UM := 40
-ECO_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO_SPARE_LIBS = $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_*.lib*))
+# placement
+$(PLACE_DIR)/3_1.sha: $(FLOORPLAN_DIR)/2_3_scan_swap.odb FORCE
+	$(call stamp,$(FLOORPLAN_DIR)/2_3_scan_swap.odb flow/global_place.tcl constraints/func.sdc $(FLOW_COMMON))
 
-# points, output, netlists to patch
-eco_patch_run = python3 flow/eco_patch.py --base-netlist $(BASE_FINAL)/$(DESIGN).v --base-def $(BASE_FINAL)/$(DESIGN).def \
-  --new-netlist $(SYNTH_DIR)/$(DESIGN).v --points $(1) --libs $(EQUIV_LIBS) --spare-libs $(ECO_SPARE_LIBS) \
-  --limit-um $(ECO_LIMIT_UM) --work $(ECO_DIR)/patch --output $(2) $(if $(3),--apply-to $(3))
+$(PLACE_DIR)/3_1_global_place.odb: $(PLACE_DIR)/3_1.sha
+	$(call layout_run,flow/global_place.tcl) > $(LOG_DIR)/3_1_global_place.log 2>&1 || (tail -20 $(LOG_DIR)/3_1_global_place.log; exit 1)
 
-$(ECO_DIR)/patch.sha: $(BASE_DIR)/final.done $(SYNTH_DIR)/$(DESIGN).v FORCE
-	$(call stamp,$(SYNTH_DIR)/$(DESIGN).v $(BASE_FINAL)/$(DESIGN).v $(BASE_FINAL)/$(DESIGN).def flow/eco_patch.py tools/eco.mk tools/equiv.py)
+$(PLACE_DIR)/3_2.sha: $(PLACE_DIR)/3_1_global_place.odb FORCE
+	$(call stamp,$(PLACE_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON))
 
-$(ECO_DIR)/patch.txt: $(ECO_DIR)/patch.sha
-	@mkdir -p $(LOG_DIR)
-	$(eco_derive)
-	cp $(ECO_WORK)/patch.txt $@
-	@grep -h "^eco patch: .* spare cells, written" $(ECO_WORK)/patch_*.log | tail -1
-	@diff -u $(ECO_PATCH) $@ > $(ECO_DIR)/patch.diff || { head -40 $(ECO_DIR)/patch.diff; echo "eco: the derived patch differs from $(ECO_PATCH)" >&2; exit 1; }
-	@echo "eco: the derived patch is $(ECO_PATCH)"
+$(PLACE_DIR)/3_2_scan_stitch.odb: $(PLACE_DIR)/3_2.sha
+	$(call layout_run,flow/scan_stitch.tcl) > $(LOG_DIR)/3_2_scan_stitch.log 2>&1 || (tail -20 $(LOG_DIR)/3_2_scan_stitch.log; exit 1)
+	@grep -c "^scan stitch: chain" $(LOG_DIR)/3_2_scan_stitch.log
 
-$(ECO_DIR)/7_1.sha: $(ECO_DIR)/patch.txt FORCE
-	$(call stamp,$(ECO_DIR)/patch.txt $(BASE_FINAL)/$(DESIGN).odb flow/eco_apply.tcl $(FLOW_COMMON))
+$(PLACE_DIR)/3_3.sha: $(PLACE_DIR)/3_2_scan_stitch.odb FORCE
+	$(call stamp,$(PLACE_DIR)/3_2_scan_stitch.odb flow/detail_place.tcl flow/spare_cells.tcl constraints/func.sdc $(FLOW_COMMON))
 
-$(ECO_DIR)/7_1_eco_route.odb: $(ECO_DIR)/7_1.sha
-	ECO_BASE=$(BASE_FINAL)/$(DESIGN).odb ECO_PATCH=$(ECO_DIR)/patch.txt $(call layout_run,flow/eco_apply.tcl) > $(LOG_DIR)/7_1_eco_apply.log 2>&1 \
-	  || (tail -20 $(LOG_DIR)/7_1_eco_apply.log; exit 1)
-	@grep "^eco apply:" $(LOG_DIR)/7_1_eco_apply.log
-ROUTED := $(ECO_DIR)/7_1_eco_route
+$(PLACE_DIR)/3_3_detail_place.odb: $(PLACE_DIR)/3_3.sha
+	$(call layout_run,flow/detail_place.tcl) > $(LOG_DIR)/3_3_detail_place.log 2>&1 || (tail -20 $(LOG_DIR)/3_3_detail_place.log; exit 1)
+	@grep "^spare cells:" $(LOG_DIR)/3_3_detail_place.log
+	@grep -A1 "^== report_wns\|^== report_tns" $(PLACE_DIR)/timing.rpt | grep -v "^=="
 
-# the ECO's wires, cells and spares against the base; it fails on a cell of the base moved or
-# changed and on a wire of a net that the patch leaves alone
-$(ECO_DIR)/eco_report.txt: $(ROUTED).odb flow/eco_report.py
-	python3 flow/eco_report.py --base-def $(BASE_FINAL)/$(DESIGN).def --eco-def $(ROUTED).def --patch $(ECO_DIR)/patch.txt --output $@
+# picture of the placed layout
+$(PLACE_DIR)/place.png: $(PLACE_DIR)/3_3_detail_place.odb flow/picture.tcl
+	PICTURE_DEF=$(PLACE_DIR)/3_3_detail_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(LOG_DIR)/3_4_picture.log 2>&1 || (tail -5 $(LOG_DIR)/3_4_picture.log; exit 1)
 
-# the base check must fail on a DEF that is not route-r14's, the derivation on a spare farther than
-# its limit, and the report on a moved cell
-eco-check: $(ECO_DIR)/eco_report.txt
-	@if $(call base_def_check,$(ROUTED).def); then echo "eco check: the base check passed the ECO's DEF" >&2; exit 1; fi
-	@echo "eco check: the base check fails on the ECO's DEF, which is not route-r14's, as it must"
-	@if $(call eco_patch_run,$(ECO_WORK)/points.txt,$(ECO_DIR)/patch_far.txt) --limit-um 1 > $(ECO_DIR)/patch_far.log 2>&1; then \
-	  echo "eco check: the derivation passed a limit of 1 um" >&2; exit 1; fi
-	@grep "^eco patch: the nearest free spare .* over 1.0 um" $(ECO_DIR)/patch_far.log || (tail -5 $(ECO_DIR)/patch_far.log; exit 1)
-	@echo "eco check: the derivation stops on a spare farther than its limit, as it must"
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  text, count = re.subn(r"(\n\s*- spare_\w+ \S+ \+ FIXED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 540), text, count=1); \
-	  count == 1 or sys.exit("no spare in " + sys.argv[1]); open(sys.argv[2], "w").write(text)' $(ROUTED).def $(ECO_DIR)/moved_cell.def
-	@if python3 flow/eco_report.py --base-def $(BASE_FINAL)/$(DESIGN).def --eco-def $(ECO_DIR)/moved_cell.def --patch $(ECO_DIR)/patch.txt \
-	  --output $(ECO_DIR)/eco_report_bad.txt > $(ECO_DIR)/eco_report_bad.log 2>&1; then \
-	  echo "eco check: the report passed a moved cell" >&2; exit 1; fi
-	@grep "1 moved, resized or turned" $(ECO_DIR)/eco_report_bad.log && tail -1 $(ECO_DIR)/eco_report_bad.log
-	@echo "eco check: the report fails on a moved spare, as it must"
+# clock tree, skew schedule and repair at both corners
+$(CTS_DIR)/4_1.sha: $(PLACE_DIR)/3_3_detail_place.odb FORCE
+	$(call stamp,$(PLACE_DIR)/3_3_detail_place.odb flow/cts.tcl flow/libs_corners.tcl constraints/func.sdc $(FLOW_COMMON))
 
-# slack at the rewired registers in each mode at each corner, on the ECO and on the base
-ECO_PATH_RUNS := $(foreach layout,base eco,$(foreach mode,func shift,$(foreach corner,$(TIMING_CORNERS),$(layout)_$(mode)_$(corner))))
-$(ECO_DIR)/paths/%.txt: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN)_slow.spef $(BASE_DIR)/final.done flow/eco_paths.tcl flow/corner_libs.tcl
-	@mkdir -p $(@D) $(LOG_DIR)
-	run=$*; layout=$${run%%_*}; rest=$${run#*_}; mode=$${rest%%_*}; corner=$${rest#*_}; \
-	  if [ $$layout = base ]; then dir=$(BASE_FINAL); else dir=$(FINAL_DIR); fi; \
-	  PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DB=$$dir/$(DESIGN).odb PATHS_SPEF=$$dir/$(DESIGN)_$$corner.spef \
-	  PATHS_PATCH=$(ECO_DIR)/patch.txt PATHS_OUT=$@ $(call layout_run,flow/eco_paths.tcl) > $(LOG_DIR)/eco_paths_$*.log 2>&1 \
-	  || (tail -20 $(LOG_DIR)/eco_paths_$*.log; exit 1)
+$(CTS_DIR)/4_1_cts.odb: $(CTS_DIR)/4_1.sha
+	$(call layout_run,flow/cts.tcl) > $(LOG_DIR)/4_1_cts.log 2>&1 || (tail -20 $(LOG_DIR)/4_1_cts.log; exit 1)
+	@grep "^cts:" $(LOG_DIR)/4_1_cts.log
+	@grep -A1 "^== report_wns\|^== report_tns\|^== report_worst_slack" $(CTS_DIR)/timing.rpt | grep -v "^==\|^--"
 
-eco-paths: $(foreach run,$(ECO_PATH_RUNS),$(ECO_DIR)/paths/$(run).txt)
-	@python3 -c 'import sys; rows = {}; \
-	  [rows.setdefault(tuple(f[1:5]), {}).__setitem__(p.split("/")[-1].split("_")[0], f[5]) \
-	   for p in sys.argv[1:] for f in [["x"] + line.split() for line in open(p)]]; \
-	  print("%-6s %-8s %-4s %-42s %8s %8s" % ("mode", "corner", "", "register", "base", "eco")); \
-	  [print("%-6s %-8s %-4s %-42s %8s %8s" % (k + (v.get("base", "-"), v.get("eco", "-")))) for k, v in sorted(rows.items())]' $^ \
-	  | tee $(ECO_DIR)/paths.txt
+# scan clock held back at the muxes of the shorter trees
+$(CTS_DIR)/4_2.sha: $(CTS_DIR)/4_1_cts.odb FORCE
+	$(call stamp,$(CTS_DIR)/4_1_cts.odb flow/shift_balance.tcl flow/libs_corners.tcl constraints/shift.sdc $(FLOW_COMMON))
+
+$(CTS_DIR)/4_2_shift_balance.odb: $(CTS_DIR)/4_2.sha
+	$(call layout_run,flow/shift_balance.tcl) > $(LOG_DIR)/4_2_shift_balance.log 2>&1 || (tail -20 $(LOG_DIR)/4_2_shift_balance.log; exit 1)
+	@grep "^shift balance:" $(LOG_DIR)/4_2_shift_balance.log
+
+# global route, repair on routed estimates, antennas
+$(ROUTE_DIR)/5_1.sha: $(CTS_DIR)/4_2_shift_balance.odb FORCE
+	$(call stamp,$(CTS_DIR)/4_2_shift_balance.odb flow/global_route.tcl flow/libs_corners.tcl constraints/func.sdc $(FLOW_COMMON))
+
+$(ROUTE_DIR)/5_1_global_route.odb: $(ROUTE_DIR)/5_1.sha
+	$(call layout_run,flow/global_route.tcl) > $(LOG_DIR)/5_1_global_route.log 2>&1 || (tail -20 $(LOG_DIR)/5_1_global_route.log; exit 1)
+	@grep -A1 "^== report_wns\|^== report_tns\|^== report_worst_slack" $(ROUTE_DIR)/global_route_timing.rpt | grep -v "^==\|^--"
+
+# detailed route and fill
+$(ROUTE_DIR)/5_2.sha: $(ROUTE_DIR)/5_1_global_route.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/5_1_global_route.odb flow/detail_route.tcl $(FLOW_COMMON))
+
+$(ROUTE_DIR)/5_2_route.odb: $(ROUTE_DIR)/5_2.sha
+	$(call layout_run,flow/detail_route.tcl) > $(LOG_DIR)/5_2_detail_route.log 2>&1 || (tail -20 $(LOG_DIR)/5_2_detail_route.log; exit 1)
+
+# hold and setup repair on extracted wires, as an ECO on the routed design
+$(ROUTE_DIR)/5_3.sha: $(ROUTE_DIR)/5_2_route.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/5_2_route.odb flow/eco.tcl flow/libs_corners.tcl constraints/func.sdc $(FLOW_COMMON))
+
+$(ROUTE_DIR)/5_3_eco.odb: $(ROUTE_DIR)/5_3.sha
+	ECO_MODE=func $(call layout_run,flow/eco.tcl) > $(LOG_DIR)/5_3_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco.log; exit 1)
+	@grep "^eco:" $(LOG_DIR)/5_3_eco.log
+
+# hold repair of the shift mode on extracted wires, as a second ECO
+$(ROUTE_DIR)/5_4.sha: $(ROUTE_DIR)/5_3_eco.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/5_3_eco.odb flow/eco.tcl flow/libs_corners.tcl constraints/shift.sdc $(FLOW_COMMON))
+
+$(ROUTE_DIR)/5_4_eco_shift.odb: $(ROUTE_DIR)/5_4.sha
+	ECO_MODE=shift $(call layout_run,flow/eco.tcl) > $(LOG_DIR)/5_4_eco_shift.log 2>&1 || (tail -20 $(LOG_DIR)/5_4_eco_shift.log; exit 1)
+	@grep "^eco:" $(LOG_DIR)/5_4_eco_shift.log
+
+# ECO of one mode at one corner in each session, as a one-corner timing run reads the port budgets:
+# the functional mode's setup and the clock mux selects' slew at SS, then hold in each mode and corner
+# stage, source, mode, corner
+define eco_corner_stage
+$$(ROUTE_DIR)/$(1).sha: $$(ROUTE_DIR)/$(2).odb FORCE
+	$$(call stamp,$$(ROUTE_DIR)/$(2).odb flow/eco_corner.tcl flow/corner_libs.tcl constraints/$(3).sdc $$(FLOW_COMMON))
+
+$$(ROUTE_DIR)/$(1).odb: $$(ROUTE_DIR)/$(1).sha
+	ECO_MODE=$(3) ECO_CORNER=$(4) ECO_SOURCE=$(2) ECO_TARGET=$(1) $$(call layout_run,flow/eco_corner.tcl) > $$(LOG_DIR)/$(1).log 2>&1 || (tail -20 $$(LOG_DIR)/$(1).log; exit 1)
+	@grep "^eco:" $$(LOG_DIR)/$(1).log
+endef
+$(eval $(call eco_corner_stage,5_5_eco_func_slow,5_4_eco_shift,func,slow))
+$(eval $(call eco_corner_stage,5_6_eco_func_fast,5_5_eco_func_slow,func,fast))
+$(eval $(call eco_corner_stage,5_7_eco_shift_slow,5_6_eco_func_fast,shift,slow))
+$(eval $(call eco_corner_stage,5_8_eco_shift_fast,5_7_eco_shift_slow,shift,fast))
+ROUTED := $(ROUTE_DIR)/5_8_eco_shift_fast
 
 # extracted timing and the hand-off views
 $(FINAL_DIR)/6.sha: $(ROUTED).odb FORCE
@@ -256,9 +254,8 @@ $(FINAL_DIR)/route.png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
 	  openroad -no_init -threads $(THREADS) -exit flow/picture.tcl > $(LOG_DIR)/6_picture.log 2>&1 || (tail -5 $(LOG_DIR)/6_picture.log; exit 1)
 
 # floorplan without wires, the cells coloured by unit
-$(FINAL_DIR)/floorplan.png: $(FINAL_DIR)/$(DESIGN).def flow/floorplan_picture.py $(ECO_DIR)/patch.txt
-	awk '$$1 == "pin" && $$2 ~ /^spare_/ { print "cell", $$2 }' $(ECO_DIR)/patch.txt | sort -u > $(ECO_DIR)/marks.txt
-	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FINAL_DIR)/$(DESIGN).def --mark $(ECO_DIR)/marks.txt --output $@ > $(LOG_DIR)/6_floorplan_picture.log 2>&1 \
+$(FINAL_DIR)/floorplan.png: $(FINAL_DIR)/$(DESIGN).def flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FINAL_DIR)/$(DESIGN).def --output $@ > $(LOG_DIR)/6_floorplan_picture.log 2>&1 \
 	  || (tail -5 $(LOG_DIR)/6_floorplan_picture.log; exit 1)
 
 # checks
@@ -292,11 +289,12 @@ four-state: $(CELL_MODELS)
 	@echo "four-state resets run: BENCH PASS"
 
 # the provision run's checks of release 1.2 (slots of client IDs 24 to 31 not counted, REVISION) must
-# fail on a copy of the RTL with release 1.1's lane.sv and reg_engine.sv (BASE_COMMIT)
+# fail on a copy of the RTL with release 1.1's lane.sv and reg_engine.sv
+R11_COMMIT := b8a633b727666b53d3af1c8f389a2dc0d3994dd9
 R11_DIR := $(BUILD)/rtl11
 bench-r11-fails: $(CELL_MODELS)
 	rm -rf $(R11_DIR) && mkdir -p $(R11_DIR) && cp rtl/*.sv $(R11_DIR)/
-	git show $(BASE_COMMIT):rtl/lane.sv > $(R11_DIR)/lane.sv && git show $(BASE_COMMIT):rtl/reg_engine.sv > $(R11_DIR)/reg_engine.sv
+	git show $(R11_COMMIT):rtl/lane.sv > $(R11_DIR)/lane.sv && git show $(R11_COMMIT):rtl/reg_engine.sv > $(R11_DIR)/reg_engine.sv
 	printf '%s\n' $(CELL_MODELS) $(patsubst rtl/%,$(R11_DIR)/%,$(RTL_FILES)) $(BENCH_FILES) > $(R11_DIR)/files.f
 	-timeout 300 $(call sim_run,$(R11_DIR)/files.f,gfpt_demap_tb,7) +test=provision +seed=7 < /dev/null > $(R11_DIR)/provision.log 2>&1
 	@grep "^BENCH FAIL run=provision .* dropped-slot counter reads 8 after 8 slots of client IDs 24 to 31" $(R11_DIR)/provision.log \
@@ -527,7 +525,7 @@ scan-shift: $(NETLIST) $(SCAN_CHAINS) scan/gen_scan_shift.py scan/scan_shift_tb.
 	@echo "scan shift fails on the copy with one clock gate's test enable tied low, as it must"
 
 # netlist of the placed design, for a scan shift run before routing
-$(SCAN_DIR)/placed.v: $(BASE_DIR)/place.done scan/write_netlist.tcl
+$(SCAN_DIR)/placed.v: $(PLACE_DIR)/3_3_detail_place.odb scan/write_netlist.tcl
 	@mkdir -p $(SCAN_DIR) $(LOG_DIR)
 	PLACED_DB=$(PLACE_DIR)/3_3_detail_place.odb PLACED_NETLIST=$@ $(call layout_run,scan/write_netlist.tcl) > $(LOG_DIR)/scan_netlist.log 2>&1 || (tail -20 $(LOG_DIR)/scan_netlist.log; exit 1)
 
@@ -541,14 +539,14 @@ slvt-share: $(NETLIST)
 # the whole sign-off from a clean build to GDS, with the project's own scripts
 SIGNOFF_JOBS ?= 2
 signoff: final
-	$(MAKE) --no-print-directory four-state latency scan-shift skew-schedule pin-table view-check drop-in-check equiv equiv-broken floorplan-check slvt-share eco-check eco-paths
+	$(MAKE) --no-print-directory four-state latency scan-shift skew-schedule pin-table view-check drop-in-check equiv equiv-broken floorplan-check slvt-share
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(DESIGN)
 
 # the continuous-integration run, which is also the test command
 # steps beside the flow, on the placed design and on the finished layout
 CI_BESIDE := model-check pin-table function four-state latency bench-r11-fails
 CI_PLACED := early floorplan-check
-CI_ROUTED := scan-shift skew-schedule slvt-share equiv route-check timing-check layout-check view-check drop-in-check eco-check
+CI_ROUTED := scan-shift skew-schedule slvt-share equiv route-check timing-check layout-check view-check drop-in-check
 CI_THREADS := 4
 CI_LOG_DIR := $(LOG_DIR)/ci
 
