@@ -205,7 +205,8 @@ Integrated design
    * - With one lane, 24 clients with aligned fills complete in 24 consecutive
        cycles. A scratch pool model gave an unbounded backlog with 4 channels
      - serious
-     - 20 entries and 6 channels, against a peak of 18 in the scratch model
+     - 20 entries and 6 channels, all of which the worst burst of two clients
+       completing twice in 32 cycles holds, with none spare
      - test=pool
    * - The latency counted from the RTL is 13 cycles with no spare, so a start
        block whose first four characters are 65B_PAD reaches the macro at E14

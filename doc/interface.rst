@@ -71,7 +71,8 @@ slot whose client ID is 24 to 31 names no client. It is dropped as well, but
 from release 1.2 on it is not counted (releases 1.0 and 1.1 count it). None of
 these slots changes a context. A slot with ``slot_valid`` low is ignored and
 not counted. Slots are ignored while the core is in reset and are not counted
-then.
+then. The core leaves reset at the third or fourth ``core_clk`` edge after
+``rst_core_n`` rises, and a slot captured up to that edge is ignored.
 
 Tile outputs
 ~~~~~~~~~~~~
@@ -188,7 +189,11 @@ core reset while ``mgmt_ack`` is high     ``mgmt_ack`` falls once the port
                                           does not repeat the access
 reg reset at any point                    port cleared, ``mgmt_ack`` and
                                           ``mgmt_rdata`` 0. The core finishes
-                                          its side and clears no counter
+                                          its side. It clears no counter,
+                                          unless the reset came after
+                                          ``mgmt_req`` fell on a delivered
+                                          read, when the clear may still be
+                                          made
 ``mgmt_req`` already low at the edge      read not delivered. The port waits
 that raised ``mgmt_ack``                  for the core to close the access,
                                           and no counter is cleared
@@ -267,7 +272,10 @@ Every counter is 16 bits and saturates at 0xFFFF. A value of 0xFFFF means
 65,535 events or more, and events that arrive while the counter is saturated
 are not kept. A counter adds up to four events in one cycle, because a word
 can carry four idle-frame headers with errors. A counter shows an event 3 core
-cycles after the lane, pool or buffer reports it.
+cycles after the lane, pool or buffer reports it. The lane reports a dropped
+slot at E1, sync, loss of sync and header errors at E3 and superblock events at
+E6. The pool reports a drop at E7, and the egress buffer at E11 of the dropped
+word.
 
 A read returns the counter's value at the access edge. When the core sees
 ``mgmt_req`` fall and the reg_clk side has stayed out of reset until one cycle
@@ -307,8 +315,10 @@ disable during traffic                       later slots dropped and counted.
                                              EOFa and sends IDLE
 enable of a client                           first accepted slot decoded from
                                              the initial context (hunt)
-UPI change while enabled                     applies to every payload header
-                                             checked after the access edge
+UPI change while enabled                     applies to slots accepted after
+                                             the access edge. Slots already in
+                                             the lane are checked with the old
+                                             UPI
 slot for a disabled client or a client       dropped, counted in that lane's
 bound to the other lane                      dropped-slot counter, no context
                                              change

@@ -138,7 +138,7 @@ The payload header contains type[15:0] (PTI 15:13, PFI 12, EXI 11:8, UPI 7:0)
 and a tHEC over the type with the same polynomial. A client data frame has
 PTI = 000 and EXI = 0000. A frame with another PTI or EXI, a tHEC error or a
 UPI other than the client's provisioned UPI is discarded, and none of its
-superblocks is passed on. PFI is not decoded.
+superblocks is passed on, checked or counted. PFI is not decoded.
 
 The payload area (every byte after the core header, PLI bytes in all) is
 scrambled with the self-synchronous x^43 + 1 scrambler, continuously per client
@@ -151,7 +151,8 @@ bytes and the optional 4-byte pFCS. N is fixed by the mapper and not
 provisioned. Superblocks are assembled from the first byte of each payload
 information field, and the fewer than 67 bytes left over at the end of a frame
 are dropped. The pFCS falls in that remainder, so it is removed without being
-checked.
+checked. A frame with PLI 1 to 3 is discarded without a count, and its payload
+bytes pass through the descrambler.
 
 The superblock of ITU-T G.7041, clause 8.1, is 64 data bytes (eight blocks of
 eight bytes, block b in bytes 8b to 8b+7), the flag byte (bit 7 is the flag of
@@ -164,6 +165,8 @@ A block with flag 0 holds eight data characters. A block with flag 1 begins with
 one octet per control character. Bit 7 of the octet is set when another control
 octet follows, bits 6:4 give the character's position in the block and bits 3:0
 the control code. The data characters fill the remaining positions in order.
+The characters of a block whose control octets name one position twice, or
+chain through all eight, are free.
 
 ===== ============= ==========================================================
 Code  Character     Egress
@@ -423,17 +426,19 @@ follows.
    bytes of the first slot carry over, and 15 + 3 x 16 = 63 is less than 67).
    Under the rule five slots span at least 17 slots, so one client completes
    at most one superblock in any 16 cycles.
-#. The worst burst is 24 clients whose fills line up at 66 bytes. They
-   complete in 24 consecutive cycles. Six drains start with the first six
-   superblocks and end 16 cycles later, while the burst still arrives, so
-   24 - 6 = 18 entries are held at its end.
+#. The worst burst has two clients that complete twice within 32 cycles,
+   with their slots at 0 and 13 to 16 and at 1 and 17 to 20, and one slot for
+   each of the others. Then 26 superblocks arrive by cycle 31, while the first
+   six drains free six entries, so 26 - 6 = 20 entries are held and the pool
+   is exactly full.
 #. After that the lane delivers at most 16 x 16 / 67 = 3.8 superblocks in 16
    cycles against six drains, so the pool empties.
 
 A cycle-level model of the pool, kept as a scratch script and not in the
-repository, ran 24 clients with every slot valid and the fills aligned for the
-worst case. It gave a peak of 18 entries with six channels, 17 with eight, and
-a backlog that grew without bound with four. The 20 entries leave two spare.
+repository, ran 24 clients with every slot valid and the fills aligned. It gave
+a peak of 18 entries with six channels, 17 with eight, and a backlog that grew
+without bound with four. The burst of step 3 holds 20 entries, so the 20
+entries leave none spare.
 
 With ``LANES`` = 2 the worst burst is twelve clients in phase, which complete
 in twelve consecutive cycles while four drains start. Each of these clients is
@@ -505,7 +510,8 @@ D21.5, D10.4 or D10.5, and its third character is a data character D.x.3,
 D.x.4, D.x.6 or D.x.7. This leaves out IDLE and every SOF. The encoder sets
 the second character of an EOF to D21.4 or D10.4 (keeping its x) when its
 running disparity at the start of the word is negative, and to D21.5 or D10.5
-when it is positive, so that the disparity is negative after every EOF. A
+when it is positive, so that the disparity is negative after every EOF whose
+third and fourth characters are equal, as in every Fibre Channel EOF. A
 clean stream is sent unchanged.
 
 The requirements place the running disparity in the context memory. It is kept
