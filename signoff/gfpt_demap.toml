@@ -24,13 +24,6 @@ model = ["macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
-# release 1.2 is a metal-only ECO of release 1.1, judged against route-r14 as rebuilt from its commit
-[frozen]
-start = "build/base/tree/build/final/gfpt_demap.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "these layers stay as route-r14 has them: the ECO rewires spare gates whose pins lie on M1 and routes the new nets on M2 to M7, so M1 to M7 and V1 to V6 change, while V0 and the layers from V7 up, with the power grid's M8 straps and supply pins, are the base's; the cells, fill cells and wells are kept by base_layers"
-
 # scan is stitched after placement and compared in functional mode
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
