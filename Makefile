@@ -361,6 +361,16 @@ ROUTER_REPORT := $(ROUTED)_drc.rpt
 route_gate = count=$$(grep -c "^violation type" $(1)); echo "router violations: $$count"; \
   test $$count -eq 0 || grep -q "^$(DESIGN):routing " $(2) || (echo "router violations that $(2) does not list" >&2; exit 1)
 
+# open or unrouted signal nets of a DEF, held to signoff/pending
+# the check exits 1 for those nets alone, so no pending entry excuses a DEF that it cannot read
+open_gate = status=0; python3 flow/open_nets.py $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a \
+    asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeregfile_64x64 fakeregfile_128x64,--lef $(KIT_LEF)/$(lef).lef) \
+    $(1) > $(2) 2>&1 || status=$$?; \
+  grep "^open nets: " $(2); grep -q "^open nets: [0-9]* nets checked" $(2) || { tail -5 $(2); exit 1; }; \
+  test $$status -eq 0 || grep "^open net \|^unrouted net " $(2) | head -20; \
+  test $$status -eq 0 || { test $$status -eq 1 && grep -q "^$(DESIGN):routing " $(3); } \
+  || { echo "open or unrouted nets that $(3) does not list" >&2; exit 1; }
+
 route-check: final
 	@test -f $(ROUTER_REPORT) || (echo "no router report $(ROUTER_REPORT)" >&2; exit 1)
 	@$(call route_gate,$(ROUTER_REPORT),signoff/pending)
@@ -368,6 +378,22 @@ route-check: final
 	@if ( $(call route_gate,tests/cases/router_report_bad.rpt,/dev/null) ) > /dev/null 2>&1; then \
 	  echo "route check passed a violation with an empty pending list" >&2; exit 1; fi
 	@echo "route check fails on a violation that the pending list leaves out, as it must"
+	@mkdir -p $(LOG_DIR)
+	@$(call open_gate,$(FINAL_DIR)/$(DESIGN).def,$(LOG_DIR)/open_nets.log,signoff/pending)
+	@# the open net check must fail on a copy with one net's wiring taken out, and on a copy with one wire segment of a net taken out
+	python3 tests/cases/broken_routes.py unrouted --net 'slot_data[0]' $(FINAL_DIR)/$(DESIGN).def $(BUILD)/open_nets_unrouted.def
+	@if ( $(call open_gate,$(BUILD)/open_nets_unrouted.def,$(LOG_DIR)/open_nets_unrouted.log,/dev/null) ) > /dev/null 2>&1; then \
+	  echo "open net check passed a net with no wiring" >&2; exit 1; fi
+	@grep "^unrouted net slot_data\[0\]: " $(LOG_DIR)/open_nets_unrouted.log && grep "^open nets: [0-9]* nets checked" $(LOG_DIR)/open_nets_unrouted.log \
+	  || (tail -5 $(LOG_DIR)/open_nets_unrouted.log; exit 1)
+	@echo "open net check fails on a net with no wiring, as it must"
+	python3 tests/cases/broken_routes.py open --net 'slot_data[0]' $(FINAL_DIR)/$(DESIGN).def $(BUILD)/open_nets_open.def
+	@if ( $(call open_gate,$(BUILD)/open_nets_open.def,$(LOG_DIR)/open_nets_open.log,/dev/null) ) > /dev/null 2>&1; then \
+	  echo "open net check passed a net with a wire segment taken out" >&2; exit 1; fi
+	@grep "^open net slot_data\[0\]: " $(LOG_DIR)/open_nets_open.log && grep "^open nets: [0-9]* nets checked" $(LOG_DIR)/open_nets_open.log \
+	  || (tail -5 $(LOG_DIR)/open_nets_open.log; exit 1)
+	@echo "open net check fails on a net with a wire segment taken out, as it must"
+	@rm -f $(BUILD)/open_nets_unrouted.def $(BUILD)/open_nets_open.def
 
 # the LEF against the DEF, and each model's arcs against the block's own timing at its corner
 VIEW_CHECK_DIR := $(FINAL_DIR)/check
