@@ -28,7 +28,7 @@ EQUIV_BROKEN_REGISTER = u_read.tile_data
 
 equiv_job = python3 tools/equiv.py --design $(DESIGN_JSON) --netlist $(NETLIST) --work $(EQUIV_DIR) \
   --libs $(EQUIV_LIBS) --hints $(EQUIV_STAGES) --remove-port scan_out --constants scan_en scan_mode \
-  --fold-gate-copies $(EQUIV_GATE_COPIES) \
+  --fold-gate-copies $(EQUIV_GATE_COPIES) --synthesized $(SYNTH_DIR)/$(DESIGN).v \
   --ignore-cells $(EQUIV_IGNORED) --budget $(EQUIV_BUDGET) --memory $(EQUIV_MEMORY) --threads $(THREADS)
 
 # the broken copy passes only on a found difference (exit 1), never on no answer

@@ -59,7 +59,34 @@ def break_gate(text, register):
     sys.exit(f"equiv: no AND2 feeds a flop of {register}")
 
 
-def fold_gate_copies(text, prefix):
+def synthesized_gates(text):
+    # the gate instance that clocks each register of the synthesized netlist, through buffers
+    drivers = {}
+    clocks = {}
+    for match in INSTANCE.finditer(text):
+        cell, name, body = match.groups()
+        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+        name = name.lstrip("\\")
+        if cell.startswith("ICG") and "GCLK" in pins:
+            drivers[pins["GCLK"]] = name
+        elif cell.startswith("BUF") and "Y" in pins:
+            drivers[pins["Y"]] = ("BUF", pins["A"])
+        elif "CLK" in pins and not cell.startswith("ICG"):
+            clocks[name] = pins["CLK"]
+    gates = {}
+    for register, net in clocks.items():
+        for _ in range(64):
+            driver = drivers.get(net)
+            if isinstance(driver, tuple):
+                net = driver[1]
+                continue
+            if driver is not None:
+                gates[register] = driver
+            break
+    return gates
+
+
+def fold_gate_copies(text, prefix, synthesized=None):
     # a copy of a clock gate is the same function of the same inputs as its original, so its loads
     # go back onto the original's output; gates are matched by the sources of their clock, enable
     # and test enable
@@ -115,6 +142,7 @@ def fold_gate_copies(text, prefix):
         return found
 
     originals = {}
+    gate_outputs = {}
     copies = []
     for cell, name, pins, match in instances:
         if not cell.startswith("ICG"):
@@ -124,17 +152,39 @@ def fold_gate_copies(text, prefix):
             copies.append((name, key, pins["GCLK"], match))
         else:
             originals.setdefault(key, []).append((pins["GCLK"], registers(pins["GCLK"])))
+            gate_outputs[name.lstrip("\\")] = (key, pins["GCLK"])
     if not copies:
         print(f"equiv: no clock gate named {prefix}*, nothing folded")
         return text
 
+    # where the module does not single out one gate, as for registers that a gate of another module
+    # clocks, the synthesized netlist names the gate of the copy's registers
+    def own_registers(net):
+        found = set()
+        for cell, name, pin, pins in loads.get(net, []):
+            if cell.startswith("BUF") and pin == "A":
+                found |= own_registers(pins["Y"])
+            elif pin == "CLK" and not cell.startswith("ICG"):
+                found.add(name.lstrip("\\"))
+        return found
+
     renames = {}
+    decided = 0
     for name, key, output, match in copies:
         own = registers(output)
         targets = [gate for gate, held in originals.get(key, []) if held & own]
+        if len(targets) != 1 and synthesized is not None:
+            named = {synthesized.get(register) for register in own_registers(output)}
+            if len(named) == 1 and None not in named and next(iter(named)) in gate_outputs:
+                gate_key, gate_output = gate_outputs[next(iter(named))]
+                if gate_key == key:
+                    targets = [gate_output]
+                    decided += 1
         if len(targets) != 1:
             sys.exit(f"equiv: clock gate copy {name} matches {len(targets)} gates by its inputs and its registers' module")
         renames[output] = targets[0]
+    if synthesized is not None:
+        print(f"equiv: {decided} clock gate copies matched by the synthesized netlist's gate of their registers")
     spans = sorted((match.start(), match.end()) for name, key, output, match in copies)
     pieces = []
     last = 0
@@ -168,6 +218,7 @@ def main():
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--break-register")
     parser.add_argument("--fold-gate-copies", help="instance name prefix of the clock gate copies")
+    parser.add_argument("--synthesized", help="the synthesized netlist, whose gates decide a copy that the module leaves open")
     parser.add_argument("--golden-netlist", help="a netlist in place of the reference of the RTL, as in/ref.v")
     parser.add_argument("--paired", action="store_true", help="registers compared one to one by name")
     args = parser.parse_args()
@@ -181,7 +232,11 @@ def main():
         text = handle.read()
     text = remove_outputs(text, top, args.remove_port)
     if args.fold_gate_copies:
-        text = fold_gate_copies(text, args.fold_gate_copies)
+        synthesized = None
+        if args.synthesized:
+            with open(args.synthesized) as handle:
+                synthesized = synthesized_gates(handle.read())
+        text = fold_gate_copies(text, args.fold_gate_copies, synthesized)
     if args.break_register:
         text = break_gate(text, args.break_register)
 
