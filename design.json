@@ -116,7 +116,10 @@
       "+test=provision +seed=7",
       "+test=delineation +seed=8",
       "+test=resets +seed=9 +verilator+rand+reset+2",
-      "+test=sweep +seed=10"
+      "+test=sweep +seed=10",
+      "+test=restart +seed=11",
+      "+test=enable +seed=12",
+      "+test=remainder +seed=13"
     ]
   },
   "spec": "doc/specification.rst",
