@@ -304,7 +304,7 @@ bench-r11-fails: $(CELL_MODELS)
 	  || (tail -30 $(R11_DIR)/provision.log; echo "the provision run did not fail as it must on release 1.1's lane.sv and reg_engine.sv" >&2; exit 1)
 	@echo "the provision run fails on release 1.1's lane.sv and reg_engine.sv, as it must"
 
-# the runs of release 1.3 (restart, enable, remainder) must fail on a copy of the RTL with release 1.2's
+# the runs of release 1.3 (restart with its remainders, enable) must fail on a copy of the RTL with release 1.2's
 # egress_read.sv, lane.sv, lane_context.sv and lane_delineate.sv, each with the lines of its faults
 R12_COMMIT := 8068588c035453e991a745efcf25d399fbc6b967
 R12_DIR := $(BUILD)/rtl12
@@ -315,7 +315,6 @@ bench-r12-fails: $(CELL_MODELS)
 	printf '%s\n' $(CELL_MODELS) $(patsubst rtl/%,$(R12_DIR)/%,$(RTL_FILES)) $(BENCH_FILES) > $(R12_DIR)/files.f
 	-timeout 300 $(call sim_run,$(R12_DIR)/files.f,gfpt_demap_tb,11) +test=restart +seed=11 < /dev/null > $(R12_DIR)/restart.log 2>&1
 	-timeout 300 $(call sim_run,$(R12_DIR)/files.f,gfpt_demap_tb,12) +test=enable +seed=12 < /dev/null > $(R12_DIR)/enable.log 2>&1
-	-timeout 300 $(call sim_run,$(R12_DIR)/files.f,gfpt_demap_tb,13) +test=remainder +seed=13 < /dev/null > $(R12_DIR)/remainder.log 2>&1
 	@# the frame behind a cut one, and a frame whose SOF waited in the buffer, are lost
 	@grep "^BENCH FAIL run=restart client=11 first frame [0-9]* not passed on" $(R12_DIR)/restart.log \
 	  && grep "^BENCH FAIL run=restart client=3 word .* received where .* was sent" $(R12_DIR)/restart.log \
@@ -330,12 +329,11 @@ bench-r12-fails: $(CELL_MODELS)
 	  && grep -q "^BENCH FAIL run=enable [0-9]* failures" $(R12_DIR)/enable.log \
 	  || (tail -30 $(R12_DIR)/enable.log; echo "the enable run did not fail as it must on release 1.2's lane.sv and lane_context.sv" >&2; exit 1)
 	@# a superblock comes of every remainder that reaches 67 bytes with the next header's first bytes, and of no other
-	@test $$(grep -c "^BENCH FAIL run=remainder client=[0-9]* remainder of [0-9]* bytes, header at byte" $(R12_DIR)/remainder.log) -eq 12 \
-	  && ! grep -e "remainder of 64 bytes, header at byte 1[45]:" -e "remainder of 65 bytes, header at byte 15:" -e "no remainder:" $(R12_DIR)/remainder.log \
-	  && grep -m1 "^BENCH FAIL run=remainder client=[0-9]* remainder of 64 bytes, header at byte 13:" $(R12_DIR)/remainder.log \
-	  && grep -q "^BENCH FAIL run=remainder [0-9]* failures" $(R12_DIR)/remainder.log \
-	  || (tail -30 $(R12_DIR)/remainder.log; echo "the remainder run did not fail as it must on release 1.2's lane_delineate.sv" >&2; exit 1)
-	@echo "the restart, enable and remainder runs fail on release 1.2's read side and lane files, as they must"
+	@test $$(grep -c "^BENCH FAIL run=restart client=[0-9]* remainder of [0-9]* bytes, header at byte" $(R12_DIR)/restart.log) -eq 12 \
+	  && ! grep -e "remainder of 64 bytes, header at byte 1[45]:" -e "remainder of 65 bytes, header at byte 15:" -e "no remainder:" $(R12_DIR)/restart.log \
+	  && grep -m1 "^BENCH FAIL run=restart client=[0-9]* remainder of 64 bytes, header at byte 13:" $(R12_DIR)/restart.log \
+	  || (tail -30 $(R12_DIR)/restart.log; echo "the restart run's remainders did not fail as they must on release 1.2's lane_delineate.sv" >&2; exit 1)
+	@echo "the restart and enable runs fail on release 1.2's read side and lane files, as they must"
 
 # superblock latency at the egress macros' write ports, a bench of its own outside sign-off's; it
 # must fail on a copy of the RTL with one more register stage in the write path, and on its latency alone

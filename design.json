@@ -118,8 +118,7 @@
       "+test=resets +seed=9 +verilator+rand+reset+2",
       "+test=sweep +seed=10",
       "+test=restart +seed=11",
-      "+test=enable +seed=12",
-      "+test=remainder +seed=13"
+      "+test=enable +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
