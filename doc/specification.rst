@@ -84,6 +84,29 @@ Release 1.2 is signed off, with an empty pending list. CI runs of commits
 30e964e and 017688b on clean clones rebuilt route-r14 and eco-r1 bit for bit.
 Release 1.1 stays signed off as route-r14, and release 1.0 as route-r11.
 
+Release 1.3
+-----------
+
+Release 1.3 mends four rules of release 1.2: the restart of a stopped read
+side (section "Read side"), the first read of a fresh context at the access
+edge (section "Fresh contexts"), the lane's view of sync after a change of
+enable or lane (section "Delineation") and a frame remainder of 64 to 66 bytes
+in front of a header at byte 13, 14 or 15 (section "Formats"). Its RTL is that
+of commit e7aa1f9, whose change after the freeze rests on the testbench's
+restart and enable runs, which fail on release 1.2's RTL. The read side loses
+a register and the lane gains one, so release 1.3 is a new implementation run,
+route-r15, built by the flow of commit 4597a3e (run record "Release 1.3").
+Release 1.3 rests on the whole sign-off run of route-r15 (run record "Whole
+sign-off run", section "Route-r15"), whose verdict line reads:
+
+::
+
+    SIGNOFF PASS gfpt_demap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release 1.3 is signed off, with an empty pending list. A CI run of commit
+8460d7a on a clean clone rebuilt route-r15's DEF bit for bit. Releases 1.2,
+1.1 and 1.0 stay as built.
+
 RTL freeze
 ----------
 

@@ -32,6 +32,7 @@ route-r12   clock gates, spare gates    173,225    +8.0 (5)  0.0          +5.3  
 route-r13   scan stitch by gate         162,552    +8.4 (5)  0.0          +5.2    351       0       24,360 um2
 route-r14   superblock path gated       159,825    +6.0 (5)  0.0          +6.6    453       0       24,226 um2
 eco-r1      metal-only ECO of 1.2       159,825    +5.8 (5)  0.0          +6.6    453 (6)   0       24,226 um2
+route-r15   release 1.3, new layout     161,727    +8.7 (5)  0.0          +5.7    144       0       24,407 um2
 ==========  ==========================  =========  ========  ===========  ======  ========  ======  ==========
 
 Synthesis slack is the synthesis tool's own layout estimate, with ideal clocks.
@@ -43,7 +44,7 @@ route-r5 and route-r6 count standard cells without taps and fill, and the 34 mac
 Cells of route-r9 to route-r14 count standard cells without taps and fill, and
 leave out the 34 macros. (5) worst setup slack on extracted wires, read in the
 flow with one corner loaded; hold of route-r11 is the worst of both modes at
-SS, TT and FF, read the same way, and so is that of route-r12 to route-r14.
+SS, TT and FF, read the same way, and so is that of route-r12 to route-r15.
 (6) the base's global route; the ECO routes its nets incrementally on
 route-r14's routed database. (1) against the 640 ps that synthesis is given for core_clk. Placement slack
 is read after detailed placement with ideal clocks and no repair. Hold is not
@@ -66,9 +67,11 @@ The records:
   buffers at the scan inputs and the stitch that removed them, the second
   gating round, the scan clock trunk and the gate copies against the
   global-route overflow.
-- ``signoff.rst``: the whole sign-off runs, from route-r5 to eco-r1.
+- ``signoff.rst``: the whole sign-off runs, from route-r5 to route-r15.
 - ``eco_release_1_2.rst``: the metal-only ECO of release 1.2 on route-r14,
   its base, patch, routing, wires and the timing of the rewired registers.
+- ``release_1_3.rst``: the four faults of release 1.2 and their fixes, the
+  testbench's new runs, the open net check and the new layout route-r15.
 - ``route_r6_r7.rst``: port buffers, the scan clock held back at the shorter
   trees, the register tree delayed for the schedule, macro-pin nets kept
   below M5 in the ECO, and the corrected shift balance that was not kept.

@@ -1,6 +1,61 @@
 Whole sign-off run
 ==================
 
+Route-r15
+---------
+
+The whole sign-off run (``signoff run signoff/gfpt_demap.toml -j 4 --record``)
+judged run route-r15, release 1.3, built by the flow of commit 4597a3e from the
+RTL of commit e7aa1f9, in both modes at SS, TT and FF, with an empty pending
+list and the testbench of commit 8460d7a. It took 1 h 50 min (6,615 s to its
+last check), with a CI run of commit 8460d7a beside it for 31 minutes. It
+wrote runs/signoff.csv. A first whole run, on commit 39f1f38, was stopped
+after its design check failed on "bench/runs: 13 runs (at most 12)"; the
+remainders then joined the restart run.
+
+::
+
+    PASS  coverage     3 of 3 items passed, 521 s
+    PASS  bench        20 of 20 items passed, 1085 s
+    PASS  rtl          7 of 7 items passed, 1752 s
+    PASS  slack        36 of 36 items passed, 3360 s
+    PASS  power        8 of 8 items passed, 3433 s
+    PASS  ir           2 of 2 items passed, 3789 s
+    PASS  drc          3 of 3 items passed, 4925 s
+    PASS  mutants      2 of 2 items passed, 5470 s
+    PASS  routing      5 of 5 items passed, 6538 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... power_mw=271 period_ns=0.709 setup_slack_ns=0.004949 hold_slack_ns=0.003393 ... standard_cell_power_mw=56.562
+    SIGNOFF PASS gfpt_demap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ==================================  ==================================
+Figure                      flow, one corner a session          sign-off
+==========================  ==================================  ==================================
+setup slack, func, SS       +8.7 ps                             +4.9 ps (in_data[23])
+setup slack, func, TT       +72.9 ps                            +71.4 ps
+setup slack, func, FF       +103.7 ps                           +100.2 ps
+hold slack, func, SS/TT/FF  +31.2, +17.1, +9.9 ps               +29.8, +16.7, +9.7 ps
+hold, shift, SS/TT/FF       +19.8, +10.8, +5.7 ps               +18.2, +7.1, +3.4 ps (in_data[117])
+gate enables, setup SS      +34.9 ps                            +44.4 ps, 1,329 gates
+gate enables, hold FF       +61.6 ps                            +60.5 ps, 1,329 gates
+IR drop                     not run                             2.50% VDD, 2.38% VSS (limit 3%)
+standard-cell power         not run                             56.56 mW (goal 63)
+total power                 not run                             271.0 mW
+==========================  ==================================  ==================================
+
+The gate figures of sign-off are the least slack over the 1,329 ``ENA``
+endpoints in its per-path tables (``timing/MODE/CORNER/sta.tsv``). Shift hold at
+FF is 1.3 ps below route-r14's and sits on a slot input register, as
+before. Coverage is 99.24% of lines (1,300 of 1,310) and 97.41% of branches
+(414 of 425). The mutant draw is the same as in the runs of route-r14 and
+eco-r1, and the same seven mutants survive (8, 10, 15, 91, 97, 102 and 103).
+The bench's throughput figure is 128 payload bits a lane cycle. The workload
+run from which the power check takes its activity carries data words of zero
+under Verilator (testbench notes, section "Random numbers under Verilator"),
+so the power figures of this and every earlier run rest on that stimulus.
+
+Checks that passed: lock, size, design, structure, placement, grid, equiv, coverage, lvs, bench, crossings, rtl, macros, electrical, parasitics, slack, corners, gatesim, power, ir, drc, mutants, routing, exceptions, constrained, clocks, sdc, goals. Not applicable: frozen, antenna, rebuilt, levels, faults, record.
+
 Eco-r1
 ------
 
