@@ -119,6 +119,27 @@ Plan
        client bound to the other lane, and REVISION (0x1F1) reads 0x0102 so
        that software can tell the rules apart
      - test=provision
+   * - A stopped read side could restart with two words stored, run dry at
+       once and then discard a whole stored frame without a count
+     - serious
+     - from release 1.3 on it discards up to the first fill word or SOF of its
+       line's disparity and restarts there once 64 words are stored from it
+     - test=restart
+   * - A slot read at an enable's access edge left the fresh flag set, so the
+       next slot was decoded from the initial context again
+     - serious
+     - from release 1.3 on the read clears the flag in the cycle of the pulse
+     - test=enable
+   * - A word in the lane at a disable set the lane's view of sync again, so
+       stat_sync rose at the next enable with no word decoded
+     - minor
+     - from release 1.3 on such a word leaves the view clear
+     - test=enable
+   * - A remainder of 64 to 66 bytes in front of a header at byte 13 to 15
+       became an uncorrectable superblock
+     - minor
+     - from release 1.3 on the frame's bytes end in front of the header
+     - test=restart
    * - The egress read inputs on the tile clocks fail hold (about 192 inputs)
      - minor
      - hold cells on those inputs
