@@ -153,6 +153,8 @@ The CI run of commit 8460d7a on a clean clone with an empty HOME ended "19
 passed, 0 failed" in 31 minutes, of which the flow took 27, beside the whole
 sign-off run, and rebuilt route-r15's DEF bit for bit. The commits after
 8460d7a change only documents and runs/signoff.csv, which the whole run wrote.
+A CI run of commit a2259b8, on its own, ended "19 passed, 0 failed" in 30
+minutes, of which the flow took 26, with the same DEF.
 
 ## What is closed and what is open
 
@@ -232,7 +234,7 @@ Open:
   in tb/README.rst (8, 10, 15, 91, 99, 103 and 104 there), renumbered by the
   draw.
 - The cell count is about twice the planned size (runs/first_synthesis.rst).
-- CI takes about 31 minutes, against an aim of 30.
+- CI takes 30 to 31 minutes, against an aim of 30, most of it the flow.
 
 ## Hand-off views
 
